@@ -133,13 +133,37 @@ report_worst_slack -min
 buffer_ports -inputs -outputs
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+into_regions
+join_regions
+detailed_placement
+
+# Hold is repaired on a global route of the whole tile. Routed clock nets
+# came out up to 35 ps slower than their M5 estimate, and the 500 hold
+# buffers that this left for the routing stage displaced its cells into
+# detours. Here they are legalized with the rest.
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+global_route
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+
+# Over a thousand inputs need 40 to 70 ps each at FF, since their
+# registers are clocked late against the mean arrival that the port
+# budgets count from. The kit's hold cells give about three times the
+# delay of BUFx2 for 1.4 times its area, so they are allowed for hold
+# repair alone.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+set_dont_use $::env(HOLD_CELLS)
 into_regions
 join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 set repaired [clock_figures]
 
 # ---------------------------------------------------------------

@@ -62,9 +62,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The routed database holds no guides, so the whole tile is routed
+# globally first
+global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+set_dont_use $::env(HOLD_CELLS)
 
 # Only new and resized cells may move in legalization
 set locked {}
@@ -82,29 +87,22 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on every new, resized or moved cell lose their wires and are routed
-# again
-set changed [dict create]
+# Every signal wire is destroyed and the tile routed again from the
+# guides. Destroying only the touched nets' wires left this router with a
+# million markers in its first pass and a crash on a port net.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-lappend lines [format "%d cells added or changed, %d nets routed again" \
-  [expr {[llength [$block getInsts]] - [llength $locked]}] [dict size $changed]]
+lappend lines "$changed cells added or changed"
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
 
 detailed_route \

@@ -6,8 +6,6 @@ source flow/load.tcl
 
 read_corners {ss ff}
 read_db $build/5_4_eco.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 
@@ -35,6 +33,9 @@ proc clock_arrivals {} {
 # ---------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------
+
+# Counted before fill, which would add to every kind
+set counts [cell_counts]
 
 # Plain fillers only. They carry just the rails, so they cannot break
 # spacing to the routed wires, which decaps with M1 inside could.
@@ -83,6 +84,11 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
 
+# The mean clock arrival of the port budgets is measured on the extracted
+# wires, so the constraints are read after the parasitics
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
 # ---------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------
@@ -119,19 +125,11 @@ dict for {corner pins} [clock_arrivals] {
       [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]]
 }
 
-set counts   [cell_counts]
 set cells    [expr {[dict get $counts LVT] + [dict get $counts SLVT] + [dict get $counts RVT]}]
 set slvt_pct [expr {100.0 * [dict get $counts SLVT] / $cells}]
-set wire 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    incr wire [[$net getWire] getLength]
-  }
-}
 lappend lines \
-  [format "%-34s %10d" "cells without taps and fill" $cells] \
-  [format "%-34s %10d (%.1f %%)" "SLVT cells" [dict get $counts SLVT] $slvt_pct] \
-  [format "%-34s %10.0f um" "signal and clock wire" [ord::dbu_to_microns $wire]]
+  [format "%-34s %10d" "cells without taps" $cells] \
+  [format "%-34s %10d (%.1f %%)" "SLVT cells" [dict get $counts SLVT] $slvt_pct]
 
 set summary [join $lines \n]
 set report [open $reports/6_final_summary.txt w]

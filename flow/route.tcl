@@ -17,25 +17,82 @@ set_routing_layers \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
 apply_dont_use
 
+set block [ord::get_db_block]
+
 proc timing_line {label} {
   return [format "%-22s setup WNS %7.1f TNS %9.1f ps at SS, hold WNS %6.1f ps at SS %6.1f ps at FF" $label \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
     [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 }
 
+# New cells outside every region (some hold buffers land in the channels)
+# are moved just inside the nearest one, where join_regions takes them in
+proc into_regions {} {
+  set boxes {}
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    set best_distance -1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set inside_x [expr {min(max($x, $x0), $x1 - $width)}]
+      set inside_y [expr {min(max($y, $y0), $y1 - $height)}]
+      set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best [list $inside_x $inside_y]
+      }
+    }
+    if {$best_distance > 0} {
+      $inst setLocation {*}$best
+    }
+  }
+}
+
 # Global routing with the netlist held, so that each round of repair
-# reroutes only the nets it touched
-proc reroute_after {script} {
+# reroutes only the nets it touched. With held set, the cells that were
+# there before keep their places and only new and resized ones are
+# legalized.
+proc reroute_after {script {held 0}} {
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   uplevel 1 $script
+  set locked {}
+  if {$held} {
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  into_regions
   join_regions
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental -congestion_report_file $::reports/5_2_congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 
 # ---------------------------------------------------------------
-# Global route
+# Global route and repair
 # ---------------------------------------------------------------
 
 utl::teeStringBegin
@@ -43,12 +100,17 @@ global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set lines [list [timing_line "global route"]]
 
-# Setup only. Hold buffers placed here crowded the north edge, where the
-# weight inputs already have theirs, and the cells they pushed aside came
-# back from global routing with detours worth 250 ps of setup. Hold is
-# repaired on the extracted layout in the ECO stage instead.
+# The clock tree stage repaired hold on a global route already, so few
+# hold buffers are left for here. They go in with every other cell held,
+# because cells pushed aside came back from the incremental route with
+# detours worth 250 ps of setup.
 reroute_after {repair_design -verbose}
-reroute_after {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose}
+reroute_after {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+  set_dont_use $::env(HOLD_CELLS)
+} 1
 set messages [utl::teeStringEnd]
 lappend lines [timing_line "after repair"]
 
