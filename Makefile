@@ -30,6 +30,24 @@ tile-%:
 test:
 	scripts/ci_test.sh
 
+# Every level from RTL to GDS, then the sign-off command on each level and
+# the project's own checks. All steps run, and the target fails at the
+# end if any one did.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=tile-flow;       step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) tile-gds tile-views; \
+	name=cluster-flow;    step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) cluster-views cluster-gds; \
+	name=signoff-tile;    step $$name signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS); \
+	name=signoff-cluster; step $$name signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS); \
+	name=own-checks;      step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) -k check-own; \
+	name=own-checks-bad;  step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) -k check-own-bad; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 .PHONY: ci-tile
 ci-tile:
 	@$(MAKE) --no-print-directory LEVEL=mxu_tile ci
@@ -119,7 +137,7 @@ $(STAMPS)/route.hash: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_VARS) $(KIT_VARS))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call stamp,flow/load.tcl flow/eco.tcl $(SDC_FILES),$(ECO_VARS) $(KIT_VARS) RCX_RULES)
+	$(call stamp,flow/load.tcl flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES),$(ECO_VARS) $(KIT_VARS) RCX_RULES)
 
 $(STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/load.tcl flow/finish.tcl $(SDC_FILES),$(FINISH_VARS) $(KIT_VARS) RCX_RULES)
@@ -183,6 +201,7 @@ $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_1_cts.odb $(STAMPS)/route.hash
 # Repairs on the routed database, a copy when nothing is left to repair
 eco: $(BUILD_DIR)/5_4_eco.odb
 $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_route.odb $(STAMPS)/eco.hash
+	$(call openroad,flow/eco_extract.tcl,5_4_eco_extract)
 	$(call openroad,flow/eco.tcl,5_4_eco)
 
 finish: $(BUILD_DIR)/6_final.odb

@@ -425,9 +425,11 @@ cluster routes signals to M7; M8 and M9 carry power only.
 
 The clock enters at the south-west corner. A trunk runs east along the
 south strip and north up the middle channel to the centre of the grid.
-From there an H-tree in the channels reaches the four quadrant centres,
-and each quadrant centre drives the centre clock pins of its four tiles on
-M7 and M6 with double width and spacing. The top's own flip-flops hang on
+From there an H-tree in the channels reaches the four quadrant centres.
+Each quadrant centre drives one buffer per tile in the vertical channel
+beside the tile, level with its centre, and that buffer drives the tile's
+centre clock pin. The spine runs on M7 and M6 with double width, and its
+repeaters stand at most 200 um apart. The top's own flip-flops hang on
 taps delayed to the tiles' mean arrival.
 
 =========================================  ===============  ==============

@@ -54,7 +54,10 @@ CLUSTER_TAP_CELL    := TAPCELL_ASAP7_75t_L
 CLUSTER_TAP_SPACING := 25
 CLUSTER_CHANNEL     := 10
 CLUSTER_CHANNEL_MAX := 12
-CLUSTER_MARGIN_FILL := 60
+# The margins are sized from the synthesized logic at this fill. Port
+# buffers and about two hold cells for each input come on top (run C3),
+# so the margins start at 45%.
+CLUSTER_MARGIN_FILL := 45
 CLUSTER_SCAN_AREA   := 0.073
 
 # Scan
@@ -68,13 +71,21 @@ CLUSTER_SDC_FILES   := $(CLUSTER_SDC_FUNC) constraints/mxu_cluster.shift.sdc con
 CLUSTER_DENSITY     := 0.60
 CLUSTER_MIN_LAYER   := M2
 CLUSTER_MAX_LAYER   := M7
-CLUSTER_SPINE_CELL  := BUFx16f_ASAP7_75t_L
+# Each spine stage costs 40 to 45 ps of cell delay at SS. At a span of
+# 100 um the spine took 8 stages and 352 to 411 ps to the tile clock pins
+# (run R1), so the span is doubled and the strongest buffer used.
+CLUSTER_SPINE_CELL  := BUFx24_ASAP7_75t_L
 CLUSTER_LEAF_CELL   := BUFx24_ASAP7_75t_L
-CLUSTER_SPINE_SPAN  := 100
+CLUSTER_TILE_CELL   := BUFx16f_ASAP7_75t_L
+CLUSTER_SPINE_SPAN  := 200
 
 # Clock tree under the margin taps. The tap delay buffers go in one at a
 # time, each worth about the step (ps) at SS, up to the limit per tap.
 CLUSTER_CLOCK_MIN_LAYER   := M4
+
+# The spine's double-width wire on M6 and M7 (kohm/um and fF/um): half the
+# resistance of the kit's average for the two layers, 15% more capacitance
+CLUSTER_SPINE_RC          := 0.0061 0.186
 CLUSTER_CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
 CLUSTER_CTS_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CLUSTER_CTS_CLUSTER_SIZE  := 30
@@ -83,20 +94,25 @@ CLUSTER_DELAY_CELL        := BUFx8_ASAP7_75t_L
 CLUSTER_DELAY_STEP        := 15
 CLUSTER_DELAY_LIMIT       := 12
 
-# Repair after the tree. Hold keeps 10 ps in hand, because the tile's
-# views come from its global routes and will move once it is routed.
-# Hold buffers are held to 5% of the cells, so that a tree left out of
-# balance shows as misses instead of crowding the margins.
+# Repair after the tree. Every input behind the ports needs 40 to 60 ps
+# of hold at FF (run R1), because its minimum delay of zero counts from
+# the early arrival of the mean register and the capture from the late
+# arrival of its own, with 5% derates on over 300 ps of tree on each
+# side. That is one or two of the kit's hold cells an input, so they are
+# allowed for hold repair and the buffer limit is raised to a third of
+# the cells.
 CLUSTER_SETUP_MARGIN      := 20
-CLUSTER_HOLD_MARGIN       := 10
-CLUSTER_HOLD_BUFFERS      := 5
+CLUSTER_HOLD_MARGIN       := 5
+CLUSTER_HOLD_BUFFERS      := 35
+CLUSTER_HOLD_CELLS        := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Global route, and the limits for going on to detailed route (ps).
-# Over the tiles only M6 runs east, and the activation broadcasts crowd
-# it near the tiles' pin rows. M6 and M7 hold no cell pins, so they keep
-# back less capacity than the layers below.
+# Over the tiles only M6 runs east. The router already counts 5 of the 9
+# M6 tracks in each gcell there as taken, because M5 below is blocked
+# whole, so M6 keeps nothing back. With 0.10 kept back, the 3 tracks left
+# overflowed on single gcell rows of activation pins.
 CLUSTER_GRT_ADJUSTMENT    := 0.25
-CLUSTER_GRT_LAYERS        := M6 0.10 M7 0.15
+CLUSTER_GRT_LAYERS        := M6 0 M7 0.15
 CLUSTER_GRT_ITERATIONS    := 10
 CLUSTER_GRT_SETUP_LIMIT   := -47
 CLUSTER_GRT_HOLD_LIMIT    := -25
@@ -117,13 +133,14 @@ CLUSTER_ENV = TOP=mxu_cluster BUILD_DIR=$(CLUSTER_DIR) LOGS=$(CLUSTER_LOGS) REPO
   SCAN_FLOP=$(CLUSTER_SCAN_FLOP) SCAN_ENABLE=$(CLUSTER_SCAN_ENABLE) SCAN_CHAIN_LIMIT=$(CLUSTER_SCAN_LIMIT) \
   SDC_FUNC=$(CLUSTER_SDC_FUNC) PLACE_DENSITY=$(CLUSTER_DENSITY) \
   MIN_ROUTING_LAYER=$(CLUSTER_MIN_LAYER) MAX_ROUTING_LAYER=$(CLUSTER_MAX_LAYER) \
-  CLOCK_SPINE_CELL=$(CLUSTER_SPINE_CELL) CLOCK_LEAF_CELL=$(CLUSTER_LEAF_CELL) CLOCK_MAX_SPAN=$(CLUSTER_SPINE_SPAN)
+  CLOCK_SPINE_CELL=$(CLUSTER_SPINE_CELL) CLOCK_LEAF_CELL=$(CLUSTER_LEAF_CELL) CLOCK_TILE_CELL=$(CLUSTER_TILE_CELL) CLOCK_MAX_SPAN=$(CLUSTER_SPINE_SPAN)
 
 CLUSTER_LAYOUT_ENV = $(CLUSTER_ENV) CLOCK_MIN_LAYER=$(CLUSTER_CLOCK_MIN_LAYER) \
   CTS_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) CTS_BUFFERS="$(CLUSTER_CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(CLUSTER_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CLUSTER_CTS_DIAMETER) \
-  CLOCK_DELAY_CELL=$(CLUSTER_DELAY_CELL) CLOCK_DELAY_STEP=$(CLUSTER_DELAY_STEP) CLOCK_DELAY_LIMIT=$(CLUSTER_DELAY_LIMIT) \
+  SPINE_WIRE_RC="$(CLUSTER_SPINE_RC)" CLOCK_DELAY_CELL=$(CLUSTER_DELAY_CELL) CLOCK_DELAY_STEP=$(CLUSTER_DELAY_STEP) CLOCK_DELAY_LIMIT=$(CLUSTER_DELAY_LIMIT) \
   SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(CLUSTER_HOLD_BUFFERS) \
+  HOLD_CELLS="$(CLUSTER_HOLD_CELLS)" \
   GRT_ADJUSTMENT=$(CLUSTER_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(CLUSTER_GRT_LAYERS)" \
   GRT_ITERATIONS=$(CLUSTER_GRT_ITERATIONS) \
   GRT_SETUP_LIMIT=$(CLUSTER_GRT_SETUP_LIMIT) GRT_HOLD_LIMIT=$(CLUSTER_GRT_HOLD_LIMIT) \
@@ -152,15 +169,15 @@ CLUSTER_FLOORPLAN_VARS := CLUSTER_SITE CLUSTER_TAP_CELL CLUSTER_TAP_SPACING CLUS
 CLUSTER_SCAN_VARS      := CLUSTER_SCAN_FLOP CLUSTER_SCAN_ENABLE
 CLUSTER_PLACE_VARS     := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_SCAN_LIMIT CLUSTER_DENSITY \
                           CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER CLUSTER_SPINE_CELL CLUSTER_LEAF_CELL \
-                          CLUSTER_SPINE_SPAN
+                          CLUSTER_TILE_CELL CLUSTER_SPINE_SPAN
 
 CLUSTER_CTS_VARS    := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER \
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_CTS_ROOT_BUFFER CLUSTER_CTS_BUFFERS CLUSTER_CTS_CLUSTER_SIZE \
-                       CLUSTER_CTS_DIAMETER CLUSTER_DELAY_CELL CLUSTER_DELAY_STEP CLUSTER_DELAY_LIMIT \
-                       CLUSTER_SETUP_MARGIN CLUSTER_HOLD_MARGIN CLUSTER_HOLD_BUFFERS
+                       CLUSTER_CTS_DIAMETER CLUSTER_SPINE_RC CLUSTER_DELAY_CELL CLUSTER_DELAY_STEP CLUSTER_DELAY_LIMIT \
+                       CLUSTER_SETUP_MARGIN CLUSTER_HOLD_MARGIN CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
 CLUSTER_ROUTE_VARS  := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER \
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_GRT_ADJUSTMENT CLUSTER_GRT_LAYERS CLUSTER_GRT_ITERATIONS \
-                       CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT
+                       CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
 CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES
 
 $(CLUSTER_STAMPS)/views.hash: FORCE

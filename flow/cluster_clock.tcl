@@ -46,6 +46,7 @@ set pin_x [microns [[$clock_pin getBBox] xMin]]
 
 set spine_cell $::env(CLOCK_SPINE_CELL)
 set leaf_cell  $::env(CLOCK_LEAF_CELL)
+set tile_cell  $::env(CLOCK_TILE_CELL)
 set max_span   $::env(CLOCK_MAX_SPAN)
 
 # Node: name, parent, x, y, cell. A repeater goes on a straight run every
@@ -82,6 +83,17 @@ node clock_quadrant_nw $arm_west [lindex $channel_x 0] [lindex $channel_y 2] $le
 node clock_quadrant_sw $arm_west [lindex $channel_x 0] [lindex $channel_y 0] $leaf_cell
 node clock_quadrant_ne $arm_east [lindex $channel_x 2] [lindex $channel_y 2] $leaf_cell
 node clock_quadrant_se $arm_east [lindex $channel_x 2] [lindex $channel_y 0] $leaf_cell
+
+# Tile drivers in the vertical channel of their quadrant, level with the
+# tile's centre
+dict for {name inst} $tiles {
+  regexp {^u_tile_r(\d+)_c(\d+)$} $name -> row column
+  set quadrant [expr {$row < 2 ? "n" : "s"}][expr {$column < 2 ? "w" : "e"}]
+  set box [$inst getBBox]
+  node clock_tile_r${row}_c${column} clock_quadrant_$quadrant \
+    [lindex $channel_x [expr {$column < 2 ? 0 : 2}]] \
+    [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}] $tile_cell
+}
 
 # Margin taps, two stages below the centre like the quadrant centres
 node clock_tap_west $arm_west $west_x $middle_y $leaf_cell
@@ -123,14 +135,16 @@ foreach item $nodes {
   dict set nets $name $net
 }
 
-# Tile clock pins to the quadrant centre of their quadrant
+# Tile clock pins each to a driver of their own in the channel beside
+# them. Four tile pins on one quadrant net took 400 um of wire and saw a
+# 164 ps slew at SS.
 set tile_pins [dict create]
 dict for {name inst} $tiles {
   regexp {^u_tile_r(\d+)_c(\d+)$} $name -> row column
   set quadrant [expr {$row < 2 ? "n" : "s"}][expr {$column < 2 ? "w" : "e"}]
   set iterm [$inst findITerm clk]
   $iterm disconnect
-  $iterm connect [dict get $nets clock_quadrant_$quadrant]
+  $iterm connect [dict get $nets clock_tile_r${row}_c${column}]
   dict set tile_pins $name $name/clk
 }
 
@@ -179,8 +193,9 @@ foreach tap [dict keys $tap_sinks] {
 }
 odb::dbStringProperty_create $block clock_tap_nets [join $tap_nets]
 
-# Double width and spacing on M6 and M7, where the spine runs
-create_ndr -name clock_spine -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Double width on M6 and M7, where the spine runs. The kit wants 0.072 um
+# beside any wire wider than 0.033 um.
+create_ndr -name clock_spine -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
 foreach item $nodes {
   assign_ndr -ndr clock_spine -net [lindex $item 0]_net
 }

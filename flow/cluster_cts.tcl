@@ -180,10 +180,32 @@ proc clock_figures {} {
 }
 
 # Mean arrival at the tiles' own flip-flops, their pins plus the view's
-# midway insertion
+# midway insertion, less the spine's correction below
 proc tile_target {figures corner} {
   lassign [dict get $::insertion $corner] low high
-  return [expr {[lindex [dict get $figures tiles $corner] 2] + ($low + $high) / 2}]
+  return [expr {[lindex [dict get $figures tiles $corner] 2] + ($low + $high) / 2
+                - [dict get $::spine_correction $corner]}]
+}
+
+# The estimate gives every clock net the kit's single-width wire, but the
+# spine is routed at double width. Its tile pins are therefore timed once
+# more with the spine's own wire, and the difference is taken off the
+# target that the taps are balanced to.
+proc spine_correction {} {
+  estimate_parasitics -placement
+  set single [clock_figures]
+  set_wire_rc -clock -resistance [lindex $::env(SPINE_WIRE_RC) 0] -capacitance [lindex $::env(SPINE_WIRE_RC) 1]
+  estimate_parasitics -placement
+  set double [clock_figures]
+  set_wire_rc -clock -layers {M6 M7}
+  estimate_parasitics -placement
+  set correction [dict create]
+  foreach corner {ss ff} {
+    dict set correction $corner [expr {[lindex [dict get $single tiles $corner] 2] - [lindex [dict get $double tiles $corner] 2]}]
+    puts [format "spine correction at %s: tile pins %.1f ps at single width, %.1f ps at double width" \
+      [string toupper $corner] [lindex [dict get $single tiles $corner] 2] [lindex [dict get $double tiles $corner] 2]]
+  }
+  return $correction
 }
 
 proc figure_lines {figures} {
@@ -222,6 +244,8 @@ foreach tap_net $tap_nets {
 set tree_nets [concat $tap_nets $gated_nets $ring_nets]
 puts "clock tree for [llength $tree_nets] nets: $tree_nets"
 
+# No -repair_clock_nets: it would buffer the spine's 200 um runs, which
+# are held
 repair_clock_inverters
 clock_tree_synthesis \
   -clk_nets                     [join $tree_nets] \
@@ -230,11 +254,12 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
+  -apply_ndr none
 
 set_propagated_clock [all_clocks]
 join_regions
 detailed_placement -max_displacement $displacement
+set spine_correction [spine_correction]
 estimate_parasitics -placement
 set built [clock_figures]
 puts [join [figure_lines $built] \n]
@@ -312,14 +337,19 @@ set before [list [worst_slack -max -corner ss] [total_negative_slack -max -corne
   [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 puts [format "before repair: setup WNS %.1f TNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF" {*}$before]
 
+# Sign-off wants a buffer at every port that switches
+buffer_ports -inputs -outputs
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+
 # Repair stops with RSZ-0060 at the buffer limit. The stage goes on, so
 # that the misses left are reported and judged at global route.
+unset_dont_use $::env(HOLD_CELLS)
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
               -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
+set_dont_use $::env(HOLD_CELLS)
 join_regions
 detailed_placement -max_displacement $displacement
 check_placement -verbose

@@ -130,11 +130,13 @@ source flow/cluster_clock.tcl
 # Reports
 # ---------------------------------------------------------------
 
-# The spine is timed with propagated clocks, the tiles' pins as its sinks
-estimate_parasitics -placement
+# The spine is timed with propagated clocks, the tiles' pins as its
+# sinks. The estimate follows the propagation, since an ideal clock's
+# nets get no parasitics.
 unset_clock_latency [get_pins u_tile_r*_c*/clk]
 unset_clock_latency [get_clocks clk]
 set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
 
 # Latest and earliest arrival of the rising clock edge at a pin
 proc clock_arrival {pin} {

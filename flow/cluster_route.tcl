@@ -55,13 +55,19 @@ estimate_parasitics -global_routing
 set lines [list [timing_line "global route"] [format "%-16s %d" "overflow" $overflow]]
 puts [join $lines \n]
 
-# Setup repair on the routes only from a clean route, each round
-# rerouting just the nets it touched
-if {$overflow == 0 && [worst_slack -max -corner ss] < 0} {
+# Repair on the routes only from a clean route, rerouting just the nets
+# it touched
+set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+if {$overflow == 0 && ([worst_slack -max -corner ss] < 0 || $hold_worst < 0)} {
   utl::teeStringBegin
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -verbose
+  unset_dont_use $::env(HOLD_CELLS)
+  if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_dont_use $::env(HOLD_CELLS)
   join_regions
   detailed_placement -max_displacement $displacement
   global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt

@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------
-# eco.tcl : last timing repairs on the routed tile
+# eco.tcl : last repairs on the routed tile
 # ---------------------------------------------------------------
 
 source flow/load.tcl
 
-read_corners {ss ff}
+read_corners {ss ff tt}
 read_db $build/5_3_route.odb
 
 source $::env(RC_TCL)
@@ -16,56 +16,123 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 apply_dont_use
 
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+# Parasitics come from eco_extract.tcl. The constraints follow them, since
+# the port budgets count from the mean clock arrival on the extracted
+# wires.
+foreach corner {ss ff tt} {
+  read_spef -corner $corner $build/5_3_route.spef
 }
-
-proc timing_line {label} {
-  return [format "%-14s setup WNS %7.1f ps at SS %7.1f ps at FF, hold WNS %6.1f ps at SS %6.1f ps at FF" $label \
-    [worst_slack -max -corner ss] [worst_slack -max -corner ff] \
-    [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
-}
-
-proc worst {side} {
-  return [expr {min([worst_slack -$side -corner ss], [worst_slack -$side -corner ff])}]
-}
-
-# The mean clock arrival of the port budgets is measured on the extracted
-# wires, so the constraints are read after the parasitics
-extract $build/5_4_eco.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
+proc timing_line {label} {
+  return [format "%-10s setup WNS %7.1f ps at SS, hold WNS %6.1f ps at SS %6.1f ps at FF, %d slew and %d clock slew misses" \
+    $label [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
+    [slew_misses] [llength [clock_slew_nets]]]
+}
+
+proc slew_misses {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  return [regexp -all {VIOLATED} [utl::teeStringEnd]]
+}
+
+# Clock nets with a register clock pin above the limit, on the worst
+# corner's slew
+proc clock_slew_nets {} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
+      lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set lines [list [timing_line "routed"]]
-if {[worst max] >= 0 && [worst min] >= 0} {
+set worst [expr {min([worst_slack -max -corner ss], [worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+if {$worst >= 0 && [slew_misses] == 0 && [llength [clock_slew_nets]] == 0} {
   lappend lines "nothing to repair"
   set report [open $reports/5_4_eco_summary.txt w]
   puts $report [join $lines \n]
   close $report
   puts [join $lines \n]
-  write_db $build/5_4_eco.odb
+  file copy -force $build/5_3_route.odb $build/5_4_eco.odb
   exit
 }
-
-# ---------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------
 
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The routed database holds no guides, so the whole tile is routed
-# globally first
+# The routed database holds no guides, so the incremental route starts
+# from a global route of the whole tile
 global_route
 global_route -start_incremental
+
+# ---------------------------------------------------------------
+# Clock leaf split
+# ---------------------------------------------------------------
+
+# A leaf driver that is already the largest buffer gets a twin on the
+# same parent net, which takes the half of the registers on the far side
+# of their median. Both halves keep the leaf's depth in the tree.
+set split 0
+foreach net [clock_slew_nets] {
+  set name   [$net getName]
+  set driver [$net getFirstOutput]
+  set inst   [$driver getInst]
+  set parent [[$inst findITerm A] getNet]
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  lassign [$inst getLocation] drive_x drive_y
+  set half [expr {[llength $sinks] / 2}]
+  set near [lrange $sinks 0 [expr {$half - 1}]]
+  set far  [lrange $sinks $half end]
+  if {abs([lindex $far 0 $axis] - ($axis == 1 ? $drive_x : $drive_y)) <
+      abs([lindex $near end $axis] - ($axis == 1 ? $drive_x : $drive_y))} {
+    lassign [list $far $near] near far
+  }
+
+  incr split
+  set twin     [odb::dbInst_create $block [$inst getMaster] eco_clock_split_$split]
+  set twin_net [odb::dbNet_create $block eco_clock_split_${split}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  lappend lines [format "clock net %s split: %d registers stay, %d move to %s" \
+    $name [llength $near] [llength $far] [$twin getName]]
+}
+global_connect
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
@@ -87,27 +154,76 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every signal wire is destroyed and the tile routed again from the
-# guides. Destroying only the touched nets' wires left this router with a
-# million markers in its first pass and a crash on a port net.
-set changed 0
+# Wires of every net on a new, resized or moved cell are destroyed and
+# routed again
+set changed [dict create]
+set cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
   }
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-lappend lines "$changed cells added or changed"
+lappend lines [format "%d cells added or changed, %d nets routed again" $cells [dict size $changed]]
 global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
 
-detailed_route \
-  -output_drc $reports/5_4_eco_drc.rpt \
-  -verbose 1
+# The router can stop on an untouched pin that the new cells left without
+# access (DRT-1231). The nets of that pin's cell, and then of its
+# neighbours, lose their wires too, and the route starts again.
+proc destroy_wires_near {inst reach} {
+  set box [$inst getBBox]
+  set reach [ord::microns_to_dbu $reach]
+  set count 0
+  foreach other [$::block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+set attempts [dict create]
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+    error $message
+  }
+  dict incr attempts $name
+  set tries [dict get $attempts $name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $tries > 3 || [dict size $attempts] > 20} {
+    error $message
+  }
+  set count [destroy_wires_near $inst [expr {($tries - 1) * 1.0}]]
+  lappend lines "pin without access on $name, try $tries: $count nets routed again"
+  puts [lindex $lines end]
+}
 
 set violations 0
 if {[file exists $reports/5_4_eco_drc.rpt]} {
@@ -117,10 +233,9 @@ if {[file exists $reports/5_4_eco_drc.rpt]} {
 }
 lappend lines "detailed route: $violations violations"
 
+# Written ahead of any extraction, which would drop the router's patches
 write_db $build/5_4_eco.odb
 
-extract $build/5_4_eco.spef
-lappend lines [timing_line "repaired"]
 set report [open $reports/5_4_eco_summary.txt w]
 puts $report [join $lines \n]
 close $report

@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------
+.. cluster_route_c3.rst : cluster spine, congestion and margins
+.. ---------------------------------------------------------------
+
+====================================================
+Runs C3 and C4: cluster spine, congestion and margins
+====================================================
+
+Run C3 placed the cluster again with the tile views written from the
+routed tile of run T2, and took it through its clock-tree stage on six
+threads. Three changes from R1 went in, each for a finding of R1.
+
+1. Spine
+========
+
+R1 read 352 to 411 ps at SS from the clk port to the tile clock pins,
+with eight spine stages 100 um apart. C3 doubles the span to 200 um and
+uses BUFx24 throughout (five stages to a quadrant), and gives each tile a
+BUFx16f of its own in the channel beside it, since one quadrant buffer
+drove four tile pins through 400 um of wire at a slew of 164 ps. The
+placement stage also estimates the spine after the clock is propagated,
+since an ideal clock's nets got no parasitics there. The stage delays on
+the path to the south-west tiles, from ``build/dev/spine.tcl`` on the
+placed database (placement parasitics, the kit's single-width wire):
+
+===================  =========  ===========  ==========
+Spine node           Cell (ps)  Wire to next Slew in
+===================  =========  ===========  ==========
+clk port to trunk    n/a        10.2         26.9
+clock_trunk_0        34.9       37.0         114.8
+clock_trunk_east_1   51.2       35.9         112.2
+clock_trunk_north_1  61.5       17.5         78.8
+clock_arm_west       52.3       15.1         63.6
+clock_quadrant_sw    43.1       n/a          n/a
+tile driver and pin  47.4 in all             40.3
+===================  =========  ===========  ==========
+
+The latest tile pin is at 406.2 ps, no better than R1, because the
+longer runs slow every cell. The spine is routed at double width, which
+the estimate leaves out. Timed again with half the resistance and 15%
+more capacitance on the clock wires, the same pin reads 356.9 ps, and
+with a fifth of the resistance (a 0.16 um wire) 343.5 ps. A spine of
+INVx13 or INVx11 cells in place of the buffers read 364.6 and 378.7 ps.
+The cells, at 35 to 62 ps each at SS, set the figure: with the tile's own
+258.5 ps, the far tile's latest flip-flop lands about 615 ps from the
+port, 20 ps beyond the 595 ps of the specification.
+
+The clock-tree stage now times the tile pins both ways and takes the
+difference (32.5 ps at SS, 35.7 ps at FF) off the target to which the
+margin taps are balanced, so that the top's registers meet the tiles at
+the routed spine's arrival, not at the estimate's.
+
+2. Congestion
+=============
+
+M6 over the tiles overflowed on single gcell rows in R1. A global route
+of R1's database, run separately, showed the cause: the router counts 5
+of the 9 M6 tracks of each gcell over a tile as taken, because M5 below
+is blocked whole, and the 0.10 that the stage kept back on M6 left 3.
+The activation pins, 0.3 um apart, need about 2 a row, and the rows next
+to the supply straps took the rest. With nothing kept back on M6 the same
+database routed with 7 overflows in place of 4,904 (10 congestion
+iterations). The spine's non-default rule now asks 0.072 um of spacing,
+which the kit wants beside any wire wider than 0.033 um.
+
+3. Hold and ports
+=================
+
+Every port that switches now gets a buffer, and hold repair may use the
+kit's hold cells, with a third of the cells as its limit. In C3 this met
+hold (+3.8 ps at FF) with 2,645 hold cells, but setup fell from -27.8 to
+-48.0 ps (TNS -7,540 ps) on the weight inputs of column 0. The worst
+path shows why::
+
+    377.0   967.8 ^ input external delay
+     55.0  1022.8 ^ s_wgt0_tdata[0] (in)
+    223.6  1246.4 ^ hold21140/Y (HB4xp67_ASAP7_75t_L)
+     86.5  1332.9 ^ input16446/Y (BUFx2_ASAP7_75t_L)
+     96.6  1429.5 ^ hold21141/Y (HB4xp67_ASAP7_75t_L)
+    -48.0   slack (VIOLATED)
+
+The hold cell after the port stands at (12.96, 311.85) um, 100 um south
+of its port at the north edge, because the north margin, sized at 60% for
+the synthesized logic, had no room left for the port buffers and hold
+cells. Run C4 sizes the margins at 45%, which makes the north margin
+4.3 um deeper and the die 387.072 x 421.200 um.
