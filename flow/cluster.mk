@@ -236,10 +236,10 @@ $(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/3_scan.odb $(CLUSTER_STAMPS)/place.ha
 	$(call cluster_openroad,$(CLUSTER_ENV),flow/cluster_place.tcl,$(CLUSTER_LOGS),4_place)
 
 $(CLUSTER_STAMPS)/cts.hash: FORCE $(TILE_LIB_SS) $(TILE_LIB_FF)
-	$(call stamp,flow/load.tcl flow/cluster_cts.tcl $(CLUSTER_SDC_FILES) $(TILE_LIB_SS) $(TILE_LIB_FF),$(CLUSTER_CTS_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_cts.tcl $(CLUSTER_SDC_FILES) $(TILE_LIB_SS) $(TILE_LIB_FF),$(CLUSTER_CTS_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/route.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_route.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ROUTE_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_route.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ROUTE_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_finish.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 source flow/load.tcl
+source flow/cluster_regions.tcl
 
 read_corners {ss ff}
 read_db $build/4_place.odb
@@ -337,8 +338,21 @@ set before [list [worst_slack -max -corner ss] [total_negative_slack -max -corne
   [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 puts [format "before repair: setup WNS %.1f TNS %.1f ps, hold WNS %.1f ps at SS, %.1f ps at FF" {*}$before]
 
-# Sign-off wants a buffer at every port that switches
+# Sign-off wants a buffer at every port that switches. The nets between
+# port and buffer are held, so that hold cells go in behind the buffer
+# and only on the branches that need them: on the port net they had
+# delayed the clock-gate enables too.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+into_nearby_regions 2.0
+join_regions
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 
@@ -350,6 +364,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
   puts "hold repair stopped: $message"
 }
 set_dont_use $::env(HOLD_CELLS)
+into_nearby_regions 2.0
 join_regions
 detailed_placement -max_displacement $displacement
 check_placement -verbose

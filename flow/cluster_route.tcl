@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 source flow/load.tcl
+source flow/cluster_regions.tcl
 
 read_corners {ss ff}
 read_db $build/5_1_cts.odb
@@ -68,6 +69,7 @@ if {$overflow == 0 && ([worst_slack -max -corner ss] < 0 || $hold_worst < 0)} {
     puts "hold repair stopped: $message"
   }
   set_dont_use $::env(HOLD_CELLS)
+  into_nearby_regions 2.0
   join_regions
   detailed_placement -max_displacement $displacement
   global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt

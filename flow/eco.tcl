@@ -52,13 +52,14 @@ proc clock_slew_nets {} {
 
 set lines [list [timing_line "routed"]]
 set worst [expr {min([worst_slack -max -corner ss], [worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
-if {$worst >= 0 && [slew_misses] == 0 && [llength [clock_slew_nets]] == 0} {
-  lappend lines "nothing to repair"
+if {!$::env(ECO_REPAIR) || ($worst >= 0 && [slew_misses] == 0 && [llength [clock_slew_nets]] == 0)} {
+  lappend lines [expr {$::env(ECO_REPAIR) ? "nothing to repair" : "repair is switched off (ECO_REPAIR)"}]
   set report [open $reports/5_4_eco_summary.txt w]
   puts $report [join $lines \n]
   close $report
   puts [join $lines \n]
   file copy -force $build/5_3_route.odb $build/5_4_eco.odb
+  file mtime $build/5_4_eco.odb [clock seconds]
   exit
 }
 
@@ -138,46 +139,27 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 set_dont_use $::env(HOLD_CELLS)
 
-# Only new and resized cells may move in legalization
+# Only new and resized cells may move in legalization. They keep a site
+# clear on each side: abutting a routed flip-flop, they had left its scan
+# pins without access (DRT-1231).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![$inst isFixed]} {
+    lappend moving [$inst getName]
   }
 }
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 join_regions
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# Wires of every net on a new, resized or moved cell are destroyed and
-# routed again
-set changed [dict create]
-set cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-lappend lines [format "%d cells added or changed, %d nets routed again" $cells [dict size $changed]]
-global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
 
 # The router can stop on an untouched pin that the new cells left without
 # access (DRT-1231). The nets of that pin's cell, and then of its
@@ -203,6 +185,64 @@ proc destroy_wires_near {inst reach} {
   return $count
 }
 
+# Wires of every net on a new, resized or moved cell are destroyed, and
+# so are the other nets of every cell on those nets. With the changed
+# cells' own nets alone, the router found the scan pins of flip-flops on
+# them without access, one at a time (DRT-1231). Nets of more than 50
+# pins (scan enable, clock trunks) keep their wires.
+proc small_nets_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] <= 50} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set cells 0
+set touched [dict create]
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched_all [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr cells
+  foreach net [small_nets_of $inst] {
+    foreach iterm [$net getITerms] {
+      dict set touched [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set destroyed [dict create]
+dict for {name inst} $touched {
+  foreach net [small_nets_of $inst] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set destroyed [$net getName] 1
+    }
+  }
+}
+if {[info exists touched_all]} {
+  dict for {name net} $touched_all {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set destroyed $name 1
+    }
+  }
+}
+set nets [dict size $destroyed]
+lappend lines [format "%d cells added or changed, %d nets routed again" $cells $nets]
+global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
+
 set attempts [dict create]
 while 1 {
   utl::teeStringBegin
@@ -220,7 +260,7 @@ while 1 {
   if {$inst eq "NULL" || $tries > 3 || [dict size $attempts] > 20} {
     error $message
   }
-  set count [destroy_wires_near $inst [expr {($tries - 1) * 1.0}]]
+  set count [destroy_wires_near $inst [expr {$tries * 2.0}]]
   lappend lines "pin without access on $name, try $tries: $count nets routed again"
   puts [lindex $lines end]
 }
