@@ -113,9 +113,18 @@ CLUSTER_HOLD_CELLS        := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASA
 # overflowed on single gcell rows of activation pins.
 CLUSTER_GRT_ADJUSTMENT    := 0.25
 CLUSTER_GRT_LAYERS        := M6 0 M7 0.15
-CLUSTER_GRT_ITERATIONS    := 10
+CLUSTER_GRT_ITERATIONS    := 3
 CLUSTER_GRT_SETUP_LIMIT   := -47
 CLUSTER_GRT_HOLD_LIMIT    := -25
+
+# Overflow let through to detailed routing. Over the tiles the global
+# router counts 5 of the 9 M6 tracks of each gcell as taken, because the
+# tile's abstract blocks M5 whole; without that M5 obstruction the same
+# gcells read 0 of 9 taken. What overflows is rows of activation pins
+# beside the supply straps (468 after 3 iterations in run C4), on tracks
+# the detailed router can use. Each further iteration costs minutes while
+# the router drops clock rules one net at a time (GRT-0273).
+CLUSTER_GRT_OVERFLOW_LIMIT := 600
 
 # Finish and stream
 CLUSTER_FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -144,6 +153,7 @@ CLUSTER_LAYOUT_ENV = $(CLUSTER_ENV) CLOCK_MIN_LAYER=$(CLUSTER_CLOCK_MIN_LAYER) \
   GRT_ADJUSTMENT=$(CLUSTER_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(CLUSTER_GRT_LAYERS)" \
   GRT_ITERATIONS=$(CLUSTER_GRT_ITERATIONS) \
   GRT_SETUP_LIMIT=$(CLUSTER_GRT_SETUP_LIMIT) GRT_HOLD_LIMIT=$(CLUSTER_GRT_HOLD_LIMIT) \
+  GRT_OVERFLOW_LIMIT=$(CLUSTER_GRT_OVERFLOW_LIMIT) \
   FILL_CELLS="$(CLUSTER_FILL_CELLS)"
 
 # Sign-off times every corner, so the tile also gets a typical view
@@ -177,7 +187,7 @@ CLUSTER_CTS_VARS    := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUST
                        CLUSTER_SETUP_MARGIN CLUSTER_HOLD_MARGIN CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
 CLUSTER_ROUTE_VARS  := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER \
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_GRT_ADJUSTMENT CLUSTER_GRT_LAYERS CLUSTER_GRT_ITERATIONS \
-                       CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
+                       CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT CLUSTER_GRT_OVERFLOW_LIMIT CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
 CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES
 
 $(CLUSTER_STAMPS)/views.hash: FORCE

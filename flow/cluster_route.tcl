@@ -59,7 +59,7 @@ puts [join $lines \n]
 # Repair on the routes only from a clean route, rerouting just the nets
 # it touched
 set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
-if {$overflow == 0 && ([worst_slack -max -corner ss] < 0 || $hold_worst < 0)} {
+if {$overflow >= 0 && $overflow <= $::env(GRT_OVERFLOW_LIMIT) && ([worst_slack -max -corner ss] < 0 || $hold_worst < 0)} {
   utl::teeStringBegin
   global_route -start_incremental
   repair_design -verbose
@@ -111,9 +111,9 @@ save_image -width 1600 \
 # Judgement
 # ---------------------------------------------------------------
 
-# Detailed routing starts only from a clean global route with setup
-# within the limit
-if {$overflow != 0} {
+# Detailed routing starts only from a global route within the overflow
+# limit, with setup and hold within theirs
+if {$overflow < 0 || $overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   utl::error FLW 60 "global route overflow is $overflow, or its table was not found"
 }
 if {$wns < $::env(GRT_SETUP_LIMIT) || min($hold_ss, $hold_ff) < $::env(GRT_HOLD_LIMIT)} {

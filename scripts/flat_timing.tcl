@@ -149,11 +149,15 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digit
   -fields {fanout cap slew} > $prefix.setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   -fields {fanout cap slew} > $prefix.hold.txt
-report_clock_latency -clocks clk -include_internal_latency -digits 1 > $prefix.latency.txt
-
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 set tns   [total_negative_slack -max]
+
+# Insertion and skew are the tree's own, so they are read without the
+# 5% early and late derates of the checks above, which alone would part
+# the earliest and latest flip-flop by a tenth of the insertion
+unset_timing_derate
+report_clock_latency -clocks clk -include_internal_latency -digits 1 > $prefix.latency.txt
 
 # Earliest and latest arrival of the rising edge at the flip-flops
 set flops   [llength [all_registers -clock clk -edge_triggered]]
