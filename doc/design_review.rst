@@ -316,3 +316,61 @@ to the scan shift simulation, which flushes every chain.
        than F + 5 for a pulse of any length.
      - ``test=reset_step`` (3-cycle pulses at every cycle of a step)
 
+
+5 Review of the changed floorplan and clock plan
+================================================
+
+The cluster's margins, clock spine and port buffering changed after the
+layout runs C3 and C4 (``runs/cluster_route_c3.rst``). Sections 8 to 10
+of the specification, as changed, were reviewed against the requirements
+alone, with no other document of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-33
+     - Serious
+     - If the result port's delays counted from the clock port's edge, a
+       drain register clocked at the tiles' mean (about 535 ps) would miss
+       the 441 ps left of the ``m_res`` budget by about 170 ps.
+     - Section 9 now states that port budgets count from the registers'
+       mean clock arrival, as the interface (section 4) and the
+       constraints already do.
+     - Cluster sign-off run SC1, timing of ``m_res*``
+   * - DR-34
+     - Moderate
+     - Read with the 5% derates, the segment budgets give 570 x 1.05 =
+       598.5 ps of insertion and about 105 ps of skew.
+     - Section 9 now states that insertion and skew are read on the
+       propagated tree without the derates, which apply to the checks;
+       the flat timing script reads them so.
+     - ``make check-flat`` (run F1)
+   * - DR-35
+     - Moderate
+     - Section 10 gave the cluster's own cells no rails below M6 and no
+       share of the drop.
+     - The cluster's M1 and M2 rails in margins and channels, joined to
+       M7 by via stacks, are named, and the 2.25% covers their drop too.
+       The grid already had them.
+     - ``signoff ir`` of the cluster (run SC1)
+   * - DR-36
+     - Minor
+     - The clock table named neither the tile's own buffer nor the top's
+       flip-flops.
+     - The first row names the tile buffer; a row holds the top's
+       flip-flops at the tiles' mean, within 30 ps.
+     - Sign-off ``clocks`` of the cluster (run SC1)
+   * - DR-37
+     - Minor
+     - The document gave 24,155 and 24,156 tile cells, a north margin at
+       44% against a 45% fill, and 57.75% starting utilization against a
+       58% target without a tolerance.
+     - 24,156 throughout; 44% is the fill after rounding to whole rows;
+       the floorplan check allows 58% within 1 point.
+     - ``make tile-check-floorplan``

@@ -51,7 +51,7 @@ Name                       Value    Meaning
 Depths of 6 and 7 are not used: a resident MXFP4 job then reaches K = 3
 at most, where the result port bounds the rate to 384 MACs per cycle. The
 first synthesis of the tile gave 23,121 cells (5,939 flip-flops) at depth
-8 and 24,155 cells (6,483 flip-flops) at depth 10, so depth 10 brings the
+8 and 24,156 cells (6,483 flip-flops) at depth 10, so depth 10 brings the
 tile nearest its estimate of 28,000 cells; it stays 14% below it, and no
 logic is added to close the gap. Seven chains of at most 927 flip-flops
 hold the tile's 6,483.
@@ -384,7 +384,8 @@ Scan swap                        473.3 um2 (6,483 x 0.073 um2)
 Area entering placement          4,098.3 um2
 Core side at 58%                 84.06 um, rounded up to 312 rows of
                                  0.270 um: 84.24 um
-Starting utilization             57.75%
+Starting utilization             57.75% (the floorplan check allows
+                                 58% within 1 point)
 Die side                         86.40 um (1.08 um margin each side)
 ===============================  ======================================
 
@@ -397,10 +398,11 @@ strip for the sequencer, the result drain, the ring node and the reset.
 Tiles are placed by script at R0, found by master name.
 
 The outline follows from the tile and the margins' contents, as the
-table shows. The west margin needs only 2.7 um at 60% fill and is kept at
-one channel width; the south strip holds the result drain's three head
-banks, which spilled wiring over the bottom row of tiles at 10.8 um, so
-it is two channel widths deep.
+table shows. Each margin holds its synthesized logic at 45% fill, which
+leaves room for the port buffers and for the hold cells behind every
+input. The west margin needs only 3.5 um and is kept at one channel
+width; the south strip is as tall as the result drain's three head banks
+need at 45%, at an aspect of 3 to 1.
 
 ===============================  ======================================
 Item                             Value
@@ -410,9 +412,10 @@ Tile pitch                       96.768 um by 97.200 um (channels
                                  grid)
 Tile grid                        376.7 um by 378.0 um
 West margin                      10.368 um (activation slices)
-North margin                     12.960 um (weight slices, 57% fill)
-South strip                      21.6 um (sequencer, drain, ring, reset)
-Die                              387.072 um by 412.560 um
+North margin                     17.280 um (weight slices, 44% fill)
+South strip                      25.920 um (sequencer, drain, ring,
+                                 reset)
+Die                              387.072 um by 421.200 um
 ===============================  ======================================
 
 Activation broadcasts run east on M6 over the tiles and drop into each tile's west
@@ -430,25 +433,35 @@ Each quadrant centre drives one buffer per tile in the vertical channel
 beside the tile, level with its centre, and that buffer drives the tile's
 centre clock pin. The spine runs on M7 and M6 with double width, and its
 repeaters stand at most 200 um apart. The top's own flip-flops hang on
-taps delayed to the tiles' mean arrival.
+taps delayed to the tiles' mean arrival. Port budgets count from the mean
+clock arrival at the registers (interface, section 4), never from the
+clock port's edge.
 
-=========================================  ===============  ==============
-Segment                                    Insertion        Skew
-=========================================  ===============  ==============
-Port to tile clock pin, trunk and H-tree   350 ps at most   30 ps at most
-Tile clock pin to flip-flop                220 ps at most   40 ps at most
-Whole domain                               595 ps at most   100 ps at most
-=========================================  ===============  ==============
+The budgets below are read on the propagated tree without the 5% early
+and late derates, which apply to the timing checks alone.
+
+==============================================  ===============  ==============
+Segment                                         Insertion        Skew
+==============================================  ===============  ==============
+Port to tile clock pin (trunk, H-tree and the   350 ps at most   30 ps at most
+tile's own buffer)
+Tile clock pin to flip-flop                     220 ps at most   40 ps at most
+Port to the top's flip-flops                    tiles' mean      30 ps from the
+                                                                 mean
+Whole domain                                    595 ps at most   100 ps at most
+==============================================  ===============  ==============
 
 10 Power grid
 =============
 
 The tile has M1 and M2 rails and M3 and M5 straps; its M5 straps are its
-power pins. The cluster adds M6 and M7 straps and an M8 and M9 mesh, and
-joins the tile pins from M6. It is fed at supply points on M9 about 50 um
+power pins. The cluster has M1 and M2 rails of its own in the margins and
+channels, joined to its M7 straps by via stacks, and adds M6 straps over
+the tiles and an M8 and M9 mesh; it joins the tile pins from M6. It is fed at supply points on M9 about 50 um
 apart for each rail, each given as sources over its 16 um pad footprint.
 The 3% static drop is shared as 0.75% in the tile and 2.25% from the
-supply points to the tile pins.
+supply points to the tile pins and to the rails of the cluster's own
+cells.
 
 11 Scan and clock gating
 ========================

@@ -127,7 +127,7 @@ CLUSTER_GRT_HOLD_LIMIT    := -25
 CLUSTER_GRT_OVERFLOW_LIMIT := 600
 
 # Finish and stream
-CLUSTER_FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+CLUSTER_FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 TILE_GDS                  := $(TILE_DIR)/6_final.gds
 
 # The scripts read their settings from the environment. These override
@@ -256,6 +256,17 @@ $(CLUSTER_STAMPS)/finish.hash: FORCE
 
 $(CLUSTER_STAMPS)/gds.hash: FORCE
 	$(call stamp,flow/gds.py $(TILE_LEF),TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH TILE_GDS)
+
+# The supply points that the floorplan writes are kept in signoff/, where
+# the sign-off configuration includes them
+.PHONY: cluster-supply
+cluster-supply: $(CLUSTER_DIR)/2_floorplan.odb
+	{ printf '%s\n' '# ------------------------------------------------------------------' \
+	    '# mxu_cluster_supply.toml : supply points on M9 under the bump pads' \
+	    '# ------------------------------------------------------------------' '' \
+	    '# Generated from build/mxu_cluster/supply_points.toml, which' \
+	    '# flow/pdn_cluster.tcl writes, by make cluster-supply' ''; \
+	  grep -v '^#' $(CLUSTER_DIR)/supply_points.toml; } > signoff/mxu_cluster_supply.toml
 
 .PHONY: cluster-cts cluster-route cluster-finish cluster-gds
 

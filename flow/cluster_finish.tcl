@@ -6,8 +6,6 @@ source flow/load.tcl
 
 read_corners {ss ff}
 read_db $build/5_3_route.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 
@@ -65,6 +63,11 @@ write_spef $build/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# The mean clock arrival of the port budgets is measured on the extracted
+# wires, so the constraints are read after the parasitics
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
 
 # ---------------------------------------------------------------
 # Reports

@@ -72,7 +72,7 @@ if {$overflow >= 0 && $overflow <= $::env(GRT_OVERFLOW_LIMIT) && ([worst_slack -
   into_nearby_regions 2.0
   join_regions
   detailed_placement -max_displacement $displacement
-  global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_2_congestion_repair.rpt
   set repair_overflow [overflow_of [utl::teeStringEnd]]
   if {$repair_overflow >= 0} {
     set overflow $repair_overflow

@@ -23,4 +23,10 @@ T1     mxu_tile     clock tree      +53.2     0.0        +2.9      n/a        n/
 T1-GR  mxu_tile     global route    +52.1     0.0        -16.0     0          n/a    n/a           ``tile_cts_t1.rst``
 R1     mxu_cluster  clock tree      +22.5     n/a        -62.4     n/a        n/a    n/a           ``cluster_route_r1.rst``
 R1-GR  mxu_cluster  global route    -58.6     -1,184.5   -74.5     451        n/a    n/a           ``cluster_route_r1.rst``
+T2     mxu_tile     routed          +1.1      0.0        +1.0      0          0      4,649         ``tile_route_t2.rst``
+ST1    mxu_tile     sign-off        +1.1      0.0        +1.0      n/a        10298  4,649         ``tile_route_t2.rst``
+ST3    mxu_tile     sign-off        +1.1      0.0        +1.0      n/a        0      4,649         ``tile_route_t2.rst``
+C3     mxu_cluster  clock tree      -48.0     -7,540.1   +3.8      n/a        n/a    387 x 421 um  ``cluster_route_c3.rst``
+C4     mxu_cluster  clock tree      +4.4      0.0        +4.1      n/a        n/a    387 x 421 um  ``cluster_route_c3.rst``
+C4-GR  mxu_cluster  global route    -77.2     -2,501.1   -12.4     291        n/a    387 x 421 um  ``cluster_route_c3.rst``
 =====  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

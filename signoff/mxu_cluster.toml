@@ -2,7 +2,7 @@
 # mxu_cluster.toml : sign-off configuration of the cluster top
 # ------------------------------------------------------------------
 
-include  = "signoff/mxu_cluster.limits.toml"
+include  = ["signoff/mxu_cluster.limits.toml", "signoff/mxu_cluster_supply.toml"]
 design   = "designs/mxu_cluster.json"
 patience = 4
 
