@@ -283,6 +283,22 @@ cluster-finish: $(CLUSTER_DIR)/6_final.odb
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_3_route.odb $(CLUSTER_STAMPS)/finish.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_finish.tcl,$(CLUSTER_LOGS),6_final)
 
+# Hand-off views of the cluster: abstract, and a timing view of each
+# corner from a session of its own
+CLUSTER_VIEWS := $(CLUSTER_DIR)/views
+
+.PHONY: cluster-handoff
+cluster-handoff: $(CLUSTER_VIEWS)/manifest.txt
+$(CLUSTER_VIEWS)/manifest.txt: $(CLUSTER_DIR)/6_final.odb flow/cluster_handoff.tcl
+	@mkdir -p $(CLUSTER_VIEWS)
+	@for view in lef ss ff tt; do \
+	  $(CLUSTER_LAYOUT_ENV) LIBS_TT="$(LIBS_TT) $(TILE_LIB_TT)" VIEW=$$view \
+	    $(TIME) -o $(CLUSTER_LOGS)/handoff_$$view.time $(OPENROAD) flow/cluster_handoff.tcl \
+	    2>&1 | tee $(CLUSTER_LOGS)/handoff_$$view.log > /dev/null; \
+	  echo "handoff_$$view: $$(cat $(CLUSTER_LOGS)/handoff_$$view.time)"; \
+	done
+	cd $(CLUSTER_VIEWS) && sha256sum mxu_cluster.lef mxu_cluster_ss.lib mxu_cluster_ff.lib mxu_cluster_tt.lib > manifest.txt
+
 # The tile's stream is read, never built from here, since its stages
 # belong to the tile flow
 cluster-gds: $(CLUSTER_DIR)/6_final.gds

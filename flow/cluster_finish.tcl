@@ -35,6 +35,24 @@ if {$unplaced > 0} {
 }
 
 # ---------------------------------------------------------------
+# Net names
+# ---------------------------------------------------------------
+
+# The scan stitch moves a scan_out port off the tie-off that synthesis
+# shared with the drain inputs of the northern tiles, and the tie-off's
+# net keeps the port's name. Verilog would join that net to the port
+# and give the port two drivers, so it is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[$net getName]_inner"
+    incr renamed
+  }
+}
+puts "$renamed nets that carried a port's name without its pin renamed"
+
+# ---------------------------------------------------------------
 # Final views
 # ---------------------------------------------------------------
 

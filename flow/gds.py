@@ -87,8 +87,13 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 
+# Each stream overwrites the cells it holds. A hardened block's stream
+# holds the kit's cells again, which would otherwise be added to them a
+# second time.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in cells.split():
-    layout.read(path)
+    layout.read(path, cell_options)
 
 stream = pya.Layout()
 stream.dbu = layout.dbu

@@ -2,9 +2,9 @@
 .. cluster_route_c3.rst : cluster spine, congestion and margins
 .. ---------------------------------------------------------------
 
-====================================================
+=====================================================
 Runs C3 and C4: cluster spine, congestion and margins
-====================================================
+=====================================================
 
 Run C3 placed the cluster again with the tile views written from the
 routed tile of run T2, and took it through its clock-tree stage on six
@@ -84,3 +84,47 @@ of its port at the north edge, because the north margin, sized at 60% for
 the synthesized logic, had no room left for the port buffers and hold
 cells. Run C4 sizes the margins at 45%, which makes the north margin
 4.3 um deeper and the die 387.072 x 421.200 um.
+
+4. Run C4
+=========
+
+C4 placed the cluster on the deeper margins and, in its clock-tree
+stage, holds the nets between each port and its buffer, so that hold
+cells go in behind the buffer and only on the branches that need them,
+and moves a cell that repair drops just outside a margin into it. The
+clock-tree stage then met both checks on placement parasitics
+(``5_1_cts_summary.txt``):
+
+=================================  ===========  ===========
+Figure (placement parasitics)      C3           C4
+=================================  ===========  ===========
+Setup WNS at SS                    -48.0 ps     +4.4 ps
+Setup TNS at SS                    -7,540.1 ps  0.0
+Hold WNS at FF                     +3.8 ps      +4.1 ps
+Latest tile clock pin (estimate)   406.2 ps     416.7 ps
+Register group means apart         31.0 ps      8.9 ps
+Standard cells                     39,365       37,967
+=================================  ===========  ===========
+
+The tile pins read 387.1 ps on average at single width and 360.9 ps at
+the spine's double width, so the taps were balanced to 566.2 ps at SS.
+
+The first global route of C4 ran 30 minutes in its congestion rounds,
+dropping the clock rule from one drain clock net after another
+(GRT-0273), and was stopped. A separate route of the same database with
+three rounds left 468 overflows on M6 over the tiles, on the rows of
+activation pins at y = 53.0, 271.9 and 34.8 um; the cause is the
+router's count of 5 taken tracks in 9 over each tile (section 2). The
+route stage therefore runs three rounds, and lets up to 600 overflows of
+that kind through to detailed routing (``CLUSTER_GRT_OVERFLOW_LIMIT``),
+where the tracks are free. Its incremental route after repair now allows
+congestion too, since without it the stage stopped (GRT-0232).
+
+======================  =================  =================
+Global route of C4      Before repair      After repair
+======================  =================  =================
+Setup WNS at SS         -77.2 ps           -1.4 ps
+Setup TNS at SS         -2,501.1 ps        -3.2 ps
+Hold WNS at FF          -12.4 ps           -1.6 ps
+Overflow                291                291
+======================  =================  =================

@@ -76,6 +76,35 @@ Otherwise it splits each clock leaf whose registers see more than 55 ps
 (the worst corner's slew) by a twin driver on the same parent net, which
 takes the half of the registers beyond their median, then repairs slew,
 setup and hold, legalizes only new and resized cells, and routes again
-the nets on them. In its first try the router stopped on a scan input
-left without access (DRT-1231). The stage now destroys the wires around
-such a pin and routes again.
+the nets on them. The repair found 13 slew violations (11 buffers), 66
+hold endpoints (66 hold cells) and one clock leaf to split.
+
+The incremental route did not finish. Each try stopped on a scan or
+data pin of an untouched flip-flop left without access (DRT-1231):
+first ``g_row[0].g_column[0].u_array.a1_rows_q[3][6]_reg/SI``, then
+``u_plane_file.entry_q[669]_reg/SE``, ``u_scale_accumulate.f3_zero_sign_reg``
+and ``u_scale_accumulate.bank_q[331]_reg``, each after 10 to 25 minutes.
+Destroying the wires of that cell's nets moved the stop to another pin.
+Neither a site of padding beside each new cell nor destroying every net
+of every cell on a changed net cleared the first pin. The stage therefore
+runs with its repair switched off (``ECO_REPAIR := 0``), which passes the
+routed database on unchanged, and the run E1 goes on outside the flow
+with every signal wire destroyed and routed again (``ECO_REROUTE :=
+all``), in ``build/mxu_tile_eco``.
+
+4. Sign-off run ST3
+===================
+
+With the patches kept and the short stubs restored, the sign-off run of
+the same routed tile (ST3, 23 minutes on four jobs, recorded in
+``runs/signoff.csv``) is OPEN::
+
+    SIGNOFF OPEN mxu_tile (not signed off): 25 passed; open: clocks, electrical
+
+Routing, DRC and LVS now pass with no marker. The two open checks are
+the slews of section 2, listed in ``signoff/pending``. Power at the
+workload is 7.58 mW and the static drop 0.205% of the supply, against
+0.75% for the tile (DR-11).
+
+Picture of the routed tile, without the supply grid:
+``img/tile_route_t2.png``.
