@@ -23,17 +23,19 @@ since an ideal clock's nets got no parasitics there. The stage delays on
 the path to the south-west tiles, from ``build/dev/spine.tcl`` on the
 placed database (placement parasitics, the kit's single-width wire):
 
-===================  =========  ===========  ==========
-Spine node           Cell (ps)  Wire to next Slew in
-===================  =========  ===========  ==========
-clk port to trunk    n/a        10.2         26.9
-clock_trunk_0        34.9       37.0         114.8
-clock_trunk_east_1   51.2       35.9         112.2
-clock_trunk_north_1  61.5       17.5         78.8
-clock_arm_west       52.3       15.1         63.6
-clock_quadrant_sw    43.1       n/a          n/a
-tile driver and pin  47.4 in all             40.3
-===================  =========  ===========  ==========
+The slew is the one at the next node's input.
+
+===================  =========  ============  ==========
+Spine node           Cell (ps)  Wire (ps)     Slew (ps)
+===================  =========  ============  ==========
+clk port to trunk    n/a        10.2          26.9
+clock_trunk_0        34.9       37.0          114.8
+clock_trunk_east_1   51.2       35.9          112.2
+clock_trunk_north_1  61.5       17.5          78.8
+clock_arm_west       52.3       15.1          63.6
+clock_quadrant_sw    43.1       n/a           n/a
+tile driver and pin  47.4       (in the cell) 40.3
+===================  =========  ============  ==========
 
 The latest tile pin is at 406.2 ps, no better than R1, because the
 longer runs slow every cell. The spine is routed at double width, which
