@@ -34,7 +34,7 @@ clock_trunk_east_1   51.2       35.9          112.2
 clock_trunk_north_1  61.5       17.5          78.8
 clock_arm_west       52.3       15.1          63.6
 clock_quadrant_sw    43.1       n/a           n/a
-tile driver and pin  47.4       (in the cell) 40.3
+tile driver and pin  47.4       included      40.3
 ===================  =========  ============  ==========
 
 The latest tile pin is at 406.2 ps, no better than R1, because the
