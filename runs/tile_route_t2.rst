@@ -92,6 +92,26 @@ routed database on unchanged, and the run E1 goes on outside the flow
 with every signal wire destroyed and routed again (``ECO_REROUTE :=
 all``), in ``build/mxu_tile_eco``.
 
+That run took 110 minutes and routed all 28,201 nets again with no
+violation, after 34 markers had stood for several passes. Its stage then
+stopped on an error after writing its database. The finish stage on that
+database reads:
+
+==========================  ===========  ===========
+Figure                      T2           E1
+==========================  ===========  ===========
+Setup WNS at SS             +1.1 ps      -8.7 ps
+Hold WNS at FF              +1.0 ps      -4.6 ps
+Clock insertion at SS       258.5 ps     257.8 ps
+Clock skew at SS            76.2 ps      75.3 ps
+Slew and load violators     84           37
+==========================  ===========  ===========
+
+Routing every net again cost the timing that the repair had won, and
+half the slew misses came back on the new routes, so E1 is not taken
+into the flow. The next attempt is the repair on the global routes of the
+route stage, ahead of detailed routing, with the slew limit tightened.
+
 4. Sign-off run ST3
 ===================
 
