@@ -125,9 +125,15 @@ if {$wns < $::env(GRT_SETUP_LIMIT) || min($hold_ss, $hold_ff) < $::env(GRT_HOLD_
 # Detailed route
 # ---------------------------------------------------------------
 
+# A pass limit stops the router with its markers left, to be reported
+set passes {}
+if {$::env(DRT_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(DRT_END_ITER)]
+}
 detailed_route \
   -output_drc $reports/5_3_route_drc.rpt \
-  -verbose 1
+  -verbose 1 \
+  {*}$passes
 
 set violations 0
 if {[file exists $reports/5_3_route_drc.rpt]} {
@@ -139,6 +145,6 @@ puts "detailed route: $violations violations"
 
 write_db $build/5_3_route.odb
 
-if {$violations > 0} {
+if {$violations > 0 && $::env(DRT_END_ITER) eq ""} {
   utl::error FLW 62 "$violations routing violations remain, see 5_3_route_drc.rpt"
 }
