@@ -114,14 +114,17 @@ the run table of ``runs/``.
        2.4% of drop.
      - 0.75% in the tile and 2.25% in the cluster; supply points modelled
        as sources over their 16 um pad footprints.
-     - ``signoff ir`` at both levels (first full pass)
+     - ``signoff ir``: tile 0.205% in run ST3; cluster in run SC1
+       (``runs/tile_route_t2.rst``, ``runs/cluster_route_c3.rst``)
    * - DR-12
      - Minor
      - The trunk to the far tile and a tile branch through a small gate
        leave little of the 595 ps.
      - 350 ps for the trunk and H-tree, 220 ps inside the tile; gates
        sized for their fan-out.
-     - Flat timing script, insertion and skew (first full pass)
+     - ``make check-flat`` on the sign-off outputs of both levels (run
+       F1); estimates in runs C3 and C4 put the far flip-flop about 20 ps
+       beyond 595 ps, listed in ``signoff/pending``
    * - DR-13
      - Minor
      - A free-running round robin in the scale-and-accumulate unit serves
