@@ -124,12 +124,24 @@ module mxu_tile_dot_array
 
   // The unit serves every hold within four cycles of its load and steps are
   // at least four cycles apart, so a hold is never loaded while still full.
+  // The check waits for a first reset, since registers start at random
+  // values in gate-level runs.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && sum_done) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && sum_done) begin
       assert (!hold_valid || hold_serve)
         else $error("block sum hold overwritten before it was served");
     end
   end
+`endif
 
   // -------------------------------------------------------------
   // Stage R: plane register and activation scale

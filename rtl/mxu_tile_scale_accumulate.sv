@@ -445,15 +445,27 @@ module mxu_tile_scale_accumulate
   end
 
   // Every accumulator is read at least four cycles after its previous read,
-  // so its write-back, three edges after the read, is always in place.
+  // so its write-back, three edges after the read, is always in place. The
+  // check waits for a first reset, since registers start at random values
+  // in gate-level runs.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && c2_valid && !c2_first) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && c2_valid && !c2_first) begin
       assert (!(f1_valid && !f1_last && f1_index == c2_index)
               && !(f2_valid && !f2_last && f2_index == c2_index)
               && !accumulator_write[c2_index])
         else $error("accumulator read before its write-back");
     end
   end
+`endif
 
   // -------------------------------------------------------------
   // Accumulators and drain banks

@@ -130,3 +130,45 @@ Setup TNS at SS         -2,501.1 ps        -3.2 ps
 Hold WNS at FF          -12.4 ps           -1.6 ps
 Overflow                291                291
 ======================  =================  =================
+
+5. Detailed route, finish and stream of C4
+==========================================
+
+Detailed routing of C4 in the route stage went from 10,249 markers after
+its first pass to 3,889, 1,542, 1,325, 1,088, 945 and 883 after its
+tenth, about 5 minutes a pass, and was stopped. From the same global
+route and guides, a second detailed route ran four passes
+(``-droute_end_iter 3``, now ``CLUSTER_DRT_END_ITER``) and left 1,544
+markers, most of them on M2 to M4 in the margins and channels
+(end-of-line keep-out, shorts and spacing), as in the table of its last
+pass::
+
+    Viol/Layer     M2   M3   M4   M5   M6
+    Short         133   29   84    8    5
+    eolKeepOut    150   41  172   18    9
+    Metal Spacing  25  116   28   45   48
+
+The finish stage filled the rows, renamed the one net that carried a
+port's name without its pin (``scan_out[112]``, a tie-off that the scan
+stitch left behind, which the scan shift simulation had caught as a
+second driver on that port), and extracted the wires. Its timing on the
+extracted wires, with the tile views of T2:
+
+=========================  ===========
+Figure (extracted)         C4 routed
+=========================  ===========
+Setup WNS at SS            +23.0 ps
+Setup TNS at SS            0.0
+Hold WNS at SS             -9.7 ps
+Hold WNS at FF             -16.2 ps
+SLVT cells                 2,852
+=========================  ===========
+
+The worst hold path runs from ``s_wgt3_tvalid`` to
+``g_wgt[3].u_wgt_ingress.check_q_reg``, an input whose port net is held
+and whose hold cells, placed on the global routes, came out short on the
+extracted wires. The stream holds the sixteen tiles from the tile's own
+stream (185 MB, 23 s).
+
+Picture of the routed cluster, without the supply grid:
+``img/cluster_route_c4.png``.

@@ -51,6 +51,25 @@ stage  = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
 
 # Crossings
+# Register ring and compute domain (specification, section 6.1)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.config_acknowledge_reg", "u_ring_node.status_request_reg", "u_sequencer.compute_in_reset_reg",
+          "u_sequencer.config_request_reg", "u_sequencer.status_acknowledge_reg"]
+reason = "four-phase request and acknowledge of the configuration and status images, and the compute-reset flag, each through a two-flop mxu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.image_blocks[*]_reg", "u_ring_node.image_format[*]_reg", "u_ring_node.image_passes[*]_reg",
+          "u_ring_node.image_resident_reg", "u_ring_node.image_start_reg", "u_ring_node.image_job[*]_reg"]
+reason = "configuration image held in the ring domain while its acknowledge is high; the compute domain loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.status_wgt_tlast_error[*]_reg", "u_sequencer.status_act_tlast_error[*]_reg",
+          "u_sequencer.status_config_error_reg", "u_sequencer.status_busy_reg", "u_sequencer.status_job_done[*]_reg"]
+reason = "status image held in the compute domain while its acknowledge is high; the ring domain loads it on the synchronized acknowledge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
