@@ -29,4 +29,7 @@ ST3    mxu_tile     sign-off        +1.1      0.0        +1.0      n/a        0 
 C3     mxu_cluster  clock tree      -48.0     -7,540.1   +3.8      n/a        n/a    387 x 421 um  ``cluster_route_c3.rst``
 C4     mxu_cluster  clock tree      +4.4      0.0        +4.1      n/a        n/a    387 x 421 um  ``cluster_route_c3.rst``
 C4-GR  mxu_cluster  global route    -77.2     -2,501.1   -12.4     291        n/a    387 x 421 um  ``cluster_route_c3.rst``
+C4-R   mxu_cluster  routed, 4 pass  +23.0     0.0        -16.2     n/a        1544   387 x 421 um  ``cluster_route_c3.rst``
+SC1    mxu_cluster  sign-off        +22.4     0.0        -91.4     n/a        39994  387 x 421 um  ``cluster_route_c3.rst``
+F1     both, flat   sign-off views  +3.1      0.0        -86.5     n/a        n/a    n/a           ``cluster_route_c3.rst``
 =====  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

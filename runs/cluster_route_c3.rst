@@ -172,3 +172,56 @@ stream (185 MB, 23 s).
 
 Picture of the routed cluster, without the supply grid:
 ``img/cluster_route_c4.png``.
+
+6. Sign-off run SC1 and flat timing F1
+======================================
+
+``signoff run signoff/mxu_cluster.toml -j 12 --record`` ran every check
+in both modes on the routed C4 in 36 minutes. The verdict was FAIL::
+
+    SIGNOFF FAIL mxu_cluster (not signed off): 20 passed; failed: gatesim,
+    crossings, routing, drc, lvs, slack, clocks, electrical, levels
+    setup_slack_ns=0.022395 hold_slack_ns=-0.091404 power_mw=131.28
+    ir_drop_pct=1.156 clock_latency_ns=0.571 clock_skew_ns=0.055
+    port_skew_ns=0.031 router_violations=1451 drc_violations=39994
+
+* Gate-level runs failed all 22 on the dot array's hold check, which
+  fired before reset from the random start of the tiles' registers. The
+  two tile assertions now wait for a first reset, and ``--only gatesim``
+  passes 22 of 22.
+* Crossings found 3,063 unlisted crossings between the ring and compute
+  domains. With the handshake synchronizers and the two images they
+  qualify listed, ``--only crossings`` passes.
+* Routing, DRC, LVS (119 shorts) and most of the slew misses (up to
+  5.3 ns) come from the markers that the pass limit leaves. The deck also
+  rejects the spine's double-width wires, whose 0.064 um is an even
+  multiple of the minimum width (M6.W.3).
+* Hold misses by 17.7 ps at FF behind the weight tvalid inputs and by
+  91 ps in shift on ``rst_n``.
+* 55 clock pins of the top's registers reach 105 ps at TT, on tap-tree
+  leaves built without ``-repair_clock_nets``.
+* Levels: the tile's run ST3 predates the assertion change.
+
+Setup, power (131.3 mW at the workload), the static drop (1.16% against
+2.25%), exceptions, constraints, equivalence, mutants and coverage pass.
+
+``make check-flat`` (run F1) timed both levels flat from the sign-off
+netlists and parasitics of SC1 and ST3, each tile by its instance, with
+insertion and skew read without the derates:
+
+=====  ======  ==========  ==========  ==============  ==========
+Mode   Corner  Setup (ps)  Hold (ps)   Insertion (ps)  Skew (ps)
+=====  ======  ==========  ==========  ==============  ==========
+func   SS      +3.1        -8.9        644.9           118.2
+shift  SS      +210.5      -86.5       644.9           118.2
+func   FF      +196.8      -13.4       454.3           94.1
+=====  ======  ==========  ==========  ==============  ==========
+
+The session of FF in shift was still running when this record was
+written.
+
+The latest flip-flop is an operand register of array row 1, column 0 in
+tile r0_c1, the earliest a drain-chain register in tile r0_c2, so the
+tile's own spread of 76 ps sets most of the skew. The first session of
+F1 counted 3,142 outputs of the clock trees' dummy loads as drivers
+without parasitics; the script now leaves out drivers with no load.

@@ -145,6 +145,22 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   fail_to_run "no driver count in $prefix.annotation.txt"
 }
 
+# A driver whose net has no load, such as the output of a clock tree's
+# dummy load cell, needs no parasitics and is not counted
+set unloaded 0
+set listed [regexp -all -inline -line {^ (\S+)$} $annotation]
+foreach {line name} $listed {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr unloaded
+  }
+}
+set unannotated [expr {$unannotated - $unloaded}]
+
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   -fields {fanout cap slew} > $prefix.setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
@@ -186,7 +202,7 @@ proc verdict {condition message} {
 
 puts "$corner $mode, $source"
 verdict {$unannotated == 0 && $partial == 0} \
-  "every driven net has parasitics to each load: $unannotated drivers without, $partial with some loads left out ($prefix.annotation.txt)"
+  "every driven net has parasitics to each load: $unannotated drivers without, $partial with some loads left out, $unloaded without a load not counted ($prefix.annotation.txt)"
 verdict {$setup >= 0} [format "worst setup slack %.1f ps (TNS %.1f ps)" $setup $tns]
 verdict {$hold >= 0} [format "worst hold slack %.1f ps" $hold]
 verdict {$latest <= $insertion_limit} \
