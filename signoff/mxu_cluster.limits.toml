@@ -101,3 +101,9 @@ min    = 341
 [[goal]]
 figure = "bench_macs_per_cycle_mxfp4"
 min    = 512
+
+# Frozen outline: 387.072 x 421.200 um, the 4 x 4 tile grid with its
+# channels, margins and south strip
+[[goal]]
+figure = "die_area_um2"
+max    = 163035

@@ -30,3 +30,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Frozen outline: 86.400 um square, from 58% starting utilization of the
+# scan netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 7465
