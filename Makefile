@@ -131,7 +131,7 @@ $(STAMPS)/place.hash: FORCE
 	$(call stamp,flow/load.tcl flow/place.tcl $(SDC_FILES),$(PLACE_VARS) $(KIT_VARS))
 
 $(STAMPS)/cts.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cts.tcl $(SDC_FILES),$(CTS_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cts.tcl flow/clock_leaves.tcl flow/clock_gates.tcl $(SDC_FILES),$(CTS_VARS) $(KIT_VARS))
 
 $(STAMPS)/route.hash: FORCE
 	$(call stamp,flow/load.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_VARS) $(KIT_VARS))

@@ -12,6 +12,10 @@
 TILE_DIR    := build/mxu_tile
 TILE_VIEWS  := $(TILE_DIR)/views
 TILE_LEF    := $(TILE_VIEWS)/mxu_tile.lef
+# The abstract that the cluster flow reads, with M5 kept only this far
+# (um) from the tile's north and south edges and blocked at the top
+TILE_ROUTE_LEF := $(TILE_VIEWS)/mxu_tile_route.lef
+ROUTE_LEF_BAND := 0.3
 TILE_LIB_SS := $(TILE_VIEWS)/mxu_tile_ss.lib
 TILE_LIB_FF := $(TILE_VIEWS)/mxu_tile_ff.lib
 TILE_LIB_TT := $(TILE_VIEWS)/mxu_tile_tt.lib
@@ -74,20 +78,29 @@ CLUSTER_MAX_LAYER   := M7
 # Each spine stage costs 40 to 45 ps of cell delay at SS. At a span of
 # 100 um the spine took 8 stages and 352 to 411 ps to the tile clock pins
 # (run R1), so the span is doubled and the strongest buffer used.
-CLUSTER_SPINE_CELL  := BUFx24_ASAP7_75t_L
-CLUSTER_LEAF_CELL   := BUFx24_ASAP7_75t_L
-CLUSTER_TILE_CELL   := BUFx16f_ASAP7_75t_L
+# The spine's cells are SLVT, since clock cells are well under 2% of the
+# cells against the SLVT limit, and its wire on M6 and M7 is 0.16 um wide,
+# the kit's first width above the minimum that the deck allows.
+CLUSTER_SPINE_CELL  := BUFx24_ASAP7_75t_SL
+CLUSTER_LEAF_CELL   := BUFx24_ASAP7_75t_SL
+CLUSTER_TILE_CELL   := BUFx16f_ASAP7_75t_SL
 CLUSTER_SPINE_SPAN  := 200
+CLUSTER_SPINE_WIDTH := 0.16
 
 # Clock tree under the margin taps. The tap delay buffers go in one at a
 # time, each worth about the step (ps) at SS, up to the limit per tap.
 CLUSTER_CLOCK_MIN_LAYER   := M4
 
-# The spine's double-width wire on M6 and M7 (kohm/um and fF/um): half the
-# resistance of the kit's average for the two layers, 15% more capacitance
-CLUSTER_SPINE_RC          := 0.0061 0.186
-CLUSTER_CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
-CLUSTER_CTS_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The spine's 0.16 um wire on M6 and M7 (kohm/um and fF/um): a fifth of
+# the resistance of the kit's average for the two layers, 40% more
+# capacitance
+CLUSTER_SPINE_RC          := 0.0024 0.226
+CLUSTER_CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
+CLUSTER_CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CLUSTER_CLOCK_GATE_SWAP   := ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL
+# A tap-tree leaf whose registers read above this slew (ps) at SS on the
+# placement estimate is split
+CLUSTER_CTS_LEAF_SLEW     := 40
 CLUSTER_CTS_CLUSTER_SIZE  := 30
 CLUSTER_CTS_DIAMETER      := 60
 CLUSTER_DELAY_CELL        := BUFx8_ASAP7_75t_L
@@ -102,30 +115,23 @@ CLUSTER_DELAY_LIMIT       := 12
 # allowed for hold repair and the buffer limit is raised to a third of
 # the cells.
 CLUSTER_SETUP_MARGIN      := 20
-CLUSTER_HOLD_MARGIN       := 5
+CLUSTER_SLEW_MARGIN       := 20
+# Hold cells placed on the global routes came out up to 17.7 ps short on
+# the extracted wires of run SC1 with a margin of 5 ps
+CLUSTER_HOLD_MARGIN       := 10
 CLUSTER_HOLD_BUFFERS      := 35
 CLUSTER_HOLD_CELLS        := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Global route, and the limits for going on to detailed route (ps).
-# Over the tiles only M6 runs east. The router already counts 5 of the 9
-# M6 tracks in each gcell there as taken, because M5 below is blocked
-# whole, so M6 keeps nothing back. With 0.10 kept back, the 3 tracks left
-# overflowed on single gcell rows of activation pins.
+# With the tiles' routing abstract the router sees every M6 track over
+# the tiles that the detailed router has, and the congestion iterations
+# stop once the route is clean.
 CLUSTER_GRT_ADJUSTMENT    := 0.25
-CLUSTER_GRT_LAYERS        := M6 0 M7 0.15
-CLUSTER_GRT_ITERATIONS    := 3
+CLUSTER_GRT_LAYERS        := M7 0.15
+CLUSTER_GRT_ITERATIONS    := 10
 CLUSTER_GRT_SETUP_LIMIT   := -47
 CLUSTER_GRT_HOLD_LIMIT    := -25
-
-# Overflow let through to detailed routing. Over the tiles the global
-# router counts 5 of the 9 M6 tracks of each gcell as taken, because the
-# tile's abstract blocks M5 whole; without that M5 obstruction the same
-# gcells read 0 of 9 taken. What overflows is rows of activation pins
-# beside the supply straps (468 after 3 iterations in run C4), on tracks
-# the detailed router can use. Each further iteration costs minutes while
-# the router drops clock rules one net at a time (GRT-0273).
-CLUSTER_GRT_OVERFLOW_LIMIT := 600
-
+CLUSTER_GRT_OVERFLOW_LIMIT := 0
 # Passes of the detailed router before it stops, empty for no limit. In
 # run C4 the markers fell by 13% a pass from 1,542 after the fourth, which
 # would take over two hours to clear. The first full pass stops after the
@@ -141,19 +147,21 @@ TILE_GDS                  := $(TILE_DIR)/6_final.gds
 CLUSTER_ENV = TOP=mxu_cluster BUILD_DIR=$(CLUSTER_DIR) LOGS=$(CLUSTER_LOGS) REPORTS=$(CLUSTER_REPORTS) \
   RTL_FILES="$(CLUSTER_RTL)" CLOCK_PERIOD=$(CLUSTER_PERIOD) SYNTH_KEEP="$(CLUSTER_KEEP)" \
   DONT_USE="$(CLUSTER_DONT_USE)" SYNTH_LIBS="$(SYNTH_LIBS) $(TILE_LIB_SS)" \
-  CELL_LEFS="$(CELL_LEFS) $(TILE_LEF)" LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS)" LIBS_FF="$(LIBS_FF) $(TILE_LIB_FF)" \
+  CELL_LEFS="$(CELL_LEFS) $(TILE_ROUTE_LEF)" ROUTE_LEF_BAND=$(ROUTE_LEF_BAND) LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS)" LIBS_FF="$(LIBS_FF) $(TILE_LIB_FF)" \
   SITE=$(CLUSTER_SITE) TAP_CELL=$(CLUSTER_TAP_CELL) TAP_DISTANCE=$(CLUSTER_TAP_SPACING) \
   CHANNEL=$(CLUSTER_CHANNEL) CHANNEL_MAX=$(CLUSTER_CHANNEL_MAX) MARGIN_UTILIZATION=$(CLUSTER_MARGIN_FILL) \
   SCAN_FLOP_AREA=$(CLUSTER_SCAN_AREA) TILE_MASTER=mxu_tile PDN_TCL=flow/pdn_cluster.tcl \
   SCAN_FLOP=$(CLUSTER_SCAN_FLOP) SCAN_ENABLE=$(CLUSTER_SCAN_ENABLE) SCAN_CHAIN_LIMIT=$(CLUSTER_SCAN_LIMIT) \
   SDC_FUNC=$(CLUSTER_SDC_FUNC) PLACE_DENSITY=$(CLUSTER_DENSITY) \
   MIN_ROUTING_LAYER=$(CLUSTER_MIN_LAYER) MAX_ROUTING_LAYER=$(CLUSTER_MAX_LAYER) \
-  CLOCK_SPINE_CELL=$(CLUSTER_SPINE_CELL) CLOCK_LEAF_CELL=$(CLUSTER_LEAF_CELL) CLOCK_TILE_CELL=$(CLUSTER_TILE_CELL) CLOCK_MAX_SPAN=$(CLUSTER_SPINE_SPAN)
+  CLOCK_SPINE_CELL=$(CLUSTER_SPINE_CELL) CLOCK_LEAF_CELL=$(CLUSTER_LEAF_CELL) CLOCK_TILE_CELL=$(CLUSTER_TILE_CELL) CLOCK_MAX_SPAN=$(CLUSTER_SPINE_SPAN) \
+  CLOCK_SPINE_WIDTH=$(CLUSTER_SPINE_WIDTH) SDC_SHIFT=constraints/mxu_cluster.shift.sdc
 
 CLUSTER_LAYOUT_ENV = $(CLUSTER_ENV) CLOCK_MIN_LAYER=$(CLUSTER_CLOCK_MIN_LAYER) \
   CTS_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) CTS_BUFFERS="$(CLUSTER_CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(CLUSTER_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CLUSTER_CTS_DIAMETER) \
   SPINE_WIRE_RC="$(CLUSTER_SPINE_RC)" CLOCK_DELAY_CELL=$(CLUSTER_DELAY_CELL) CLOCK_DELAY_STEP=$(CLUSTER_DELAY_STEP) CLOCK_DELAY_LIMIT=$(CLUSTER_DELAY_LIMIT) \
+  CLOCK_GATE_SWAP="$(CLUSTER_CLOCK_GATE_SWAP)" CTS_LEAF_SLEW=$(CLUSTER_CTS_LEAF_SLEW) SLEW_MARGIN=$(CLUSTER_SLEW_MARGIN) \
   SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(CLUSTER_HOLD_BUFFERS) \
   HOLD_CELLS="$(CLUSTER_HOLD_CELLS)" \
   GRT_ADJUSTMENT=$(CLUSTER_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(CLUSTER_GRT_LAYERS)" \
@@ -185,25 +193,27 @@ CLUSTER_FLOORPLAN_VARS := CLUSTER_SITE CLUSTER_TAP_CELL CLUSTER_TAP_SPACING CLUS
 CLUSTER_SCAN_VARS      := CLUSTER_SCAN_FLOP CLUSTER_SCAN_ENABLE
 CLUSTER_PLACE_VARS     := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_SCAN_LIMIT CLUSTER_DENSITY \
                           CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER CLUSTER_SPINE_CELL CLUSTER_LEAF_CELL \
-                          CLUSTER_TILE_CELL CLUSTER_SPINE_SPAN
+                          CLUSTER_TILE_CELL CLUSTER_SPINE_SPAN CLUSTER_SPINE_WIDTH
 
 CLUSTER_CTS_VARS    := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER \
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_CTS_ROOT_BUFFER CLUSTER_CTS_BUFFERS CLUSTER_CTS_CLUSTER_SIZE \
                        CLUSTER_CTS_DIAMETER CLUSTER_SPINE_RC CLUSTER_DELAY_CELL CLUSTER_DELAY_STEP CLUSTER_DELAY_LIMIT \
-                       CLUSTER_SETUP_MARGIN CLUSTER_HOLD_MARGIN CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
+                       CLUSTER_SETUP_MARGIN CLUSTER_HOLD_MARGIN CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS \
+                       CLUSTER_CLOCK_GATE_SWAP CLUSTER_CTS_LEAF_SLEW CLUSTER_SLEW_MARGIN
 CLUSTER_ROUTE_VARS  := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER \
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_GRT_ADJUSTMENT CLUSTER_GRT_LAYERS CLUSTER_GRT_ITERATIONS \
-                       CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT CLUSTER_GRT_OVERFLOW_LIMIT CLUSTER_DRT_END_ITER CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS
+                       CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT CLUSTER_GRT_OVERFLOW_LIMIT CLUSTER_DRT_END_ITER CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS \
+                       CLUSTER_HOLD_MARGIN CLUSTER_SLEW_MARGIN
 CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES
 
 $(CLUSTER_STAMPS)/views.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_views.tcl $(TILE_SDC) constraints/mxu_tile.common.sdc constraints/mxu_tile.scan.sdc,TILE_SOURCE $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_views.tcl $(TILE_SDC) constraints/mxu_tile.common.sdc constraints/mxu_tile.scan.sdc,TILE_SOURCE ROUTE_LEF_BAND $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/synth.hash: FORCE $(TILE_LIB_SS)
 	$(call stamp,flow/synth.tcl $(CLUSTER_RTL) $(TILE_LIB_SS),$(CLUSTER_SYNTH_VARS))
 
-$(CLUSTER_STAMPS)/floorplan.hash: FORCE $(TILE_LEF)
-	$(call stamp,flow/load.tcl flow/cluster_floorplan.tcl flow/pdn_cluster.tcl $(TILE_LEF),$(CLUSTER_FLOORPLAN_VARS) $(KIT_VARS))
+$(CLUSTER_STAMPS)/floorplan.hash: FORCE $(TILE_ROUTE_LEF)
+	$(call stamp,flow/load.tcl flow/cluster_floorplan.tcl flow/pdn_cluster.tcl $(TILE_ROUTE_LEF),$(CLUSTER_FLOORPLAN_VARS) ROUTE_LEF_BAND $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/scan.hash: FORCE
 	$(call stamp,flow/load.tcl flow/scan_swap.tcl,$(CLUSTER_SCAN_VARS) $(KIT_VARS))
@@ -218,10 +228,13 @@ $(CLUSTER_STAMPS)/place.hash: FORCE $(TILE_LIB_SS)
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-scan cluster-place
 
-cluster-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)
+cluster-views: $(TILE_LEF) $(TILE_ROUTE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)
 
 $(TILE_LEF): $(TILE_SOURCE) $(CLUSTER_STAMPS)/views.hash
-	$(call cluster_openroad,$(VIEW_ENV) VIEW=lef VIEW_FILE=$@,flow/cluster_views.tcl,$(TILE_VIEWS),lef)
+	$(call cluster_openroad,$(VIEW_ENV) VIEW=lef VIEW_FILE=$@ ROUTE_VIEW_FILE=$(TILE_ROUTE_LEF) ROUTE_LEF_BAND=$(ROUTE_LEF_BAND),flow/cluster_views.tcl,$(TILE_VIEWS),lef)
+# Written in the same session as the abstract
+$(TILE_ROUTE_LEF): $(TILE_LEF)
+	@test -f $@
 
 $(TILE_LIB_SS): $(TILE_SOURCE) $(CLUSTER_STAMPS)/views.hash
 	$(call cluster_openroad,$(VIEW_ENV) VIEW=ss VIEW_FILE=$@,flow/cluster_views.tcl,$(TILE_VIEWS),lib_ss)
@@ -240,7 +253,7 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_STAMPS)/synth.hash
 	@echo "1_synth: $$(cat $(CLUSTER_LOGS)/1_synth.time)"
 
 cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
-$(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/1_synth.v $(TILE_LEF) $(CLUSTER_STAMPS)/floorplan.hash
+$(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/1_synth.v $(TILE_ROUTE_LEF) $(CLUSTER_STAMPS)/floorplan.hash
 	$(call cluster_openroad,$(CLUSTER_ENV),flow/cluster_floorplan.tcl,$(CLUSTER_LOGS),2_floorplan)
 
 cluster-scan: $(CLUSTER_DIR)/3_scan.odb
@@ -252,7 +265,7 @@ $(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/3_scan.odb $(CLUSTER_STAMPS)/place.ha
 	$(call cluster_openroad,$(CLUSTER_ENV),flow/cluster_place.tcl,$(CLUSTER_LOGS),4_place)
 
 $(CLUSTER_STAMPS)/cts.hash: FORCE $(TILE_LIB_SS) $(TILE_LIB_FF)
-	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_cts.tcl $(CLUSTER_SDC_FILES) $(TILE_LIB_SS) $(TILE_LIB_FF),$(CLUSTER_CTS_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_cts.tcl flow/clock_leaves.tcl flow/cluster_shift_hold.tcl $(CLUSTER_SDC_FILES) $(TILE_LIB_SS) $(TILE_LIB_FF),$(CLUSTER_CTS_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/route.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_route.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ROUTE_VARS) $(KIT_VARS))
@@ -279,6 +292,7 @@ cluster-supply: $(CLUSTER_DIR)/2_floorplan.odb
 cluster-cts: $(CLUSTER_DIR)/5_1_cts.odb
 $(CLUSTER_DIR)/5_1_cts.odb: $(CLUSTER_DIR)/4_place.odb $(CLUSTER_STAMPS)/cts.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_cts.tcl,$(CLUSTER_LOGS),5_1_cts)
+	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) SHIFT_HOLD_DB=5_1_cts.odb,flow/cluster_shift_hold.tcl,$(CLUSTER_LOGS),5_1_cts_shift)
 
 # Global route and its judgement, then detailed route
 cluster-route: $(CLUSTER_DIR)/5_3_route.odb

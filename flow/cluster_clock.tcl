@@ -193,9 +193,13 @@ foreach tap [dict keys $tap_sinks] {
 }
 odb::dbStringProperty_create $block clock_tap_nets [join $tap_nets]
 
-# Double width on M6 and M7, where the spine runs. The kit wants 0.072 um
-# beside any wire wider than 0.033 um.
-create_ndr -name clock_spine -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
+# Wide wire on M6 and M7, where the spine runs. The deck rejects widths
+# that are even multiples of the minimum (M6.W.3, M7.W.3), and the kit's
+# width table steps from 0.032 to 0.16 um. The kit wants 0.072 um beside
+# any wire wider than 0.033 um.
+create_ndr -name clock_spine \
+  -width   [list M6 $::env(CLOCK_SPINE_WIDTH) M7 $::env(CLOCK_SPINE_WIDTH)] \
+  -spacing {M6 0.072 M7 0.072}
 foreach item $nodes {
   assign_ndr -ndr clock_spine -net [lindex $item 0]_net
 }

@@ -245,6 +245,19 @@ foreach tap_net $tap_nets {
 set tree_nets [concat $tap_nets $gated_nets $ring_nets]
 puts "clock tree for [llength $tree_nets] nets: $tree_nets"
 
+# Clock gates take their SLVT twin, like the tree's buffers
+set swapped 0
+foreach {from to} $::env(CLOCK_GATE_SWAP) {
+  set master [[ord::get_db] findMaster $to]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $from} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+}
+puts "$swapped clock gates swapped to their SLVT twin"
+
 # No -repair_clock_nets: it would buffer the spine's 200 um runs, which
 # are held
 repair_clock_inverters
@@ -260,6 +273,25 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 join_regions
 detailed_placement -max_displacement $displacement
+
+# Tree leaves built without -repair_clock_nets reached 105 ps at TT on
+# the routed cluster of run SC1 against 60 ps. A leaf above CTS_LEAF_SLEW
+# at SS on the placement estimate is halved, up to three times.
+source flow/clock_leaves.tcl
+estimate_parasitics -placement
+set split_lines {}
+for {set round 1} {$round <= 3} {incr round} {
+  set lines [split_clock_leaves $::env(CTS_LEAF_SLEW) clock_leaf_split_$round]
+  if {[llength $lines] == 0} {
+    break
+  }
+  lappend split_lines {*}$lines
+  into_nearby_regions 2.0
+  join_regions
+  detailed_placement -max_displacement $displacement
+  estimate_parasitics -placement
+}
+puts [join $split_lines \n]
 set spine_correction [spine_correction]
 estimate_parasitics -placement
 set built [clock_figures]
@@ -353,7 +385,7 @@ into_nearby_regions 2.0
 join_regions
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 
 # Repair stops with RSZ-0060 at the buffer limit. The stage goes on, so
@@ -427,6 +459,8 @@ set lines [list \
   [format "%-36s %10.1f ps" "hold WNS at SS" [worst_slack -min -corner ss]] \
   [format "%-36s %10.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]] \
   [format "%-36s %10d" "clock buffers" $clock_buffers] \
+  [format "%-36s %10d" "clock leaves split for slew" [llength $split_lines]] \
+  [format "%-36s %10d" "clock leaves above the slew limit" [llength [clock_slew_nets $::env(CTS_LEAF_SLEW)]]] \
   [format "%-36s %10d" "standard cells without taps" $cells] \
   [format "%-36s %10d" "SLVT cells" [dict get $counts SLVT]]]
 set summary [join $lines \n]

@@ -220,6 +220,35 @@ tapcell \
 
 source $::env(PDN_TCL)
 
+# M5 over each tile, which the tile's routing abstract leaves open except
+# at its north and south edges, is blocked at the top instead. Set after
+# the grid, so that the vias from the tiles' M5 straps to M6 stay out of
+# it.
+set m5   [$tech findLayer M5]
+set band [dbu $::env(ROUTE_LEF_BAND)]
+set tile_master [[ord::get_db] findMaster $::env(TILE_MASTER)]
+set extent {}
+foreach box [$tile_master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M4"} {
+    set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$extent eq ""} {
+  utl::error FLW 96 "the tile abstract has no whole-layer M4 obstruction to size the M5 blockage by"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 97 "tile [$inst getName] is placed [$inst getOrient]; the M5 blockage assumes R0"
+  }
+  lassign [$inst getLocation] x y
+  lassign $extent x0 y0 x1 y1
+  odb::dbObstruction_create $block $m5 \
+    [expr {$x + $x0}] [expr {$y + $y0 + $band}] [expr {$x + $x1}] [expr {$y + $y1 - $band}]
+}
+
 # ---------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------

@@ -62,10 +62,10 @@ set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corn
 if {$overflow >= 0 && $overflow <= $::env(GRT_OVERFLOW_LIMIT) && ([worst_slack -max -corner ss] < 0 || $hold_worst < 0)} {
   utl::teeStringBegin
   global_route -start_incremental
-  repair_design -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin 0 -verbose
   unset_dont_use $::env(HOLD_CELLS)
-  if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "hold repair stopped: $message"
   }
   set_dont_use $::env(HOLD_CELLS)

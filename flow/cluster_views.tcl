@@ -20,6 +20,55 @@ puts "tile views from $source, stage $stage, [expr {$built_tree ? "propagated" :
 if {$view eq "lef"} {
   read_db $source
   write_abstract_lef -bloat_occupied_layers $output
+
+  # The cluster flow reads an abstract without the whole-layer M5
+  # obstruction. The global router halves M6 over any macro obstruction on
+  # M5 that spans two gcells, since VIA67 makes M6 a transition layer, and
+  # counted 4 of 9 M6 tracks over each tile where the detailed router has
+  # all 9. Only the exact M5 shapes within ROUTE_LEF_BAND of the north and
+  # south edges stay, beside the M5 pins, and the cluster floorplan blocks
+  # M5 over the rest of each tile at the top level.
+  set route_output $::env(ROUTE_VIEW_FILE)
+  set exact        [file rootname $route_output]_exact.lef
+  set band         $::env(ROUTE_LEF_BAND)
+  write_abstract_lef -bloat_factor 0 $exact
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] yMax]]
+
+  set rects {}
+  set layer ""
+  set in_obs 0
+  set file [open $exact]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$in_obs && $layer eq "M5" && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      if {$y0 < $band} {
+        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x0 $y0 $x1 [expr {min($y1, $band)}]]
+      }
+      if {$y1 > $height - $band} {
+        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x0 [expr {max($y0, $height - $band)}] $x1 $y1]
+      }
+    }
+  }
+  close $file
+  file delete $exact
+
+  set file [open $output]
+  set text [read $file]
+  close $file
+  if {[llength $rects] > 0} {
+    set count [regsub {(\n    LAYER M5 ;\n)     RECT[^\n]*\n} $text "\\1[join $rects \n]\n" text]
+  } else {
+    set count [regsub {\n    LAYER M5 ;\n     RECT[^\n]*\n} $text "\n" text]
+  }
+  if {$count != 1} {
+    utl::error FLW 95 "no whole-layer M5 obstruction to replace for $route_output"
+  }
+  set file [open $route_output w]
+  puts -nonewline $file $text
+  close $file
+  puts "[llength $rects] M5 edge shapes in $route_output"
   exit
 }
 

@@ -95,10 +95,28 @@ proc into_regions {} {
 # Clock tree
 # ---------------------------------------------------------------
 
+source flow/clock_leaves.tcl
+
+# Clock gates take their SLVT twin, like the tree's buffers: each stage of
+# the tree costs 20 to 25 ps at SS in LVT (run T2), and the clock cells are
+# about 2% of the tile's cells against the SLVT limit
+set swapped 0
+foreach {from to} $::env(CLOCK_GATE_SWAP) {
+  set master [$db findMaster $to]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $from} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+}
+puts "$swapped clock gates swapped to their SLVT twin"
+
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf                      $::env(CTS_ROOT_BUFFER) \
   -buf_list                      $::env(CTS_BUFFERS) \
+  -distance_between_buffers      $::env(CTS_BUFFER_DISTANCE) \
   -sink_clustering_enable \
   -sink_clustering_size          $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter  $::env(CTS_CLUSTER_DIAMETER) \
@@ -114,6 +132,16 @@ detailed_placement
 estimate_parasitics -placement
 set built [clock_figures]
 puts "clock figures as built: $built"
+
+source flow/clock_gates.tcl
+set balance_lines [balance_clock_gates $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_BALANCE_LIMIT)]
+puts [join $balance_lines \n]
+into_regions
+join_regions
+detailed_placement
+estimate_parasitics -placement
+set balanced [clock_figures]
+puts "clock figures with the gates balanced: $balanced"
 
 # ---------------------------------------------------------------
 # Repair with the built tree
@@ -131,7 +159,7 @@ report_worst_slack -min
 # Every port that switches gets a buffer of its own, which sign-off asks
 # for and which gives hold repair a net to work on behind input ports
 buffer_ports -inputs -outputs
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 into_regions
 join_regions
@@ -161,6 +189,20 @@ into_regions
 join_regions
 detailed_placement
 optimize_mirroring
+global_route
+estimate_parasitics -global_routing
+
+# Leaves whose register clock pins see more than CTS_LEAF_SLEW on the
+# global routes are split last. Repair after the split stopped on an
+# inconsistent parasitics state (EST-0104), so the route stage repairs
+# with the split leaves from a session of its own.
+set split_lines [split_clock_leaves $::env(CTS_LEAF_SLEW) clock_leaf_split]
+foreach line $split_lines {
+  puts $line
+}
+into_regions
+join_regions
+detailed_placement
 check_placement -verbose
 global_route
 estimate_parasitics -global_routing
@@ -197,7 +239,7 @@ foreach net [$block getNets] {
 }
 
 set lines {}
-foreach {stage figures} [list "built" $built "repaired" $repaired] {
+foreach {stage figures} [list "built" $built "balanced" $balanced "repaired" $repaired] {
   foreach corner {ss ff} {
     lassign [dict get $figures $corner] insertion skew mean
     lappend lines [format "%-34s %10.1f ps" "clock insertion, $stage, [string toupper $corner]" $insertion]
@@ -210,8 +252,11 @@ lappend lines \
   [format "%-34s %10.1f ps" "hold WNS at SS" [worst_slack -min -corner ss]] \
   [format "%-34s %10.1f ps" "hold WNS at FF" [worst_slack -min -corner ff]] \
   [format "%-34s %10d" "clock buffers" $clock_buffers] \
+  [format "%-34s %10d" "clock leaves split for slew" [llength $split_lines]] \
+  [format "%-34s %10d" "clock leaves above the slew limit" [llength [clock_slew_nets $::env(CTS_LEAF_SLEW)]]] \
   [format "%-34s %10d" "cells without taps" $cells] \
   [format "%-34s %10d (%.1f %%)" "SLVT cells" [dict get $counts SLVT] $slvt_pct]
+lappend lines {*}$balance_lines
 set summary [join $lines \n]
 set report [open $reports/5_1_cts_summary.txt w]
 puts $report $summary

@@ -71,17 +71,40 @@ SETUP_MARGIN  := 50
 # Clock tree
 # ---------------------------------------------------------------
 
-CTS_ROOT_BUFFER           := BUFx16f_ASAP7_75t_L
-CTS_BUFFERS               := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The tree is built from SLVT buffers, and the clock gates take their
+# SLVT twin. In a study on the placement of P1, this took the latest
+# register from 261.7 to 210.8 ps at SS and the skew from 71.5 to 50.2 ps
+# on the global routes, with buffers at most 40 um apart on the tree's
+# upper levels.
+CTS_ROOT_BUFFER           := BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS               := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_BUFFER_DISTANCE       := 40
+CLOCK_GATE_SWAP           := ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL
 CTS_CLUSTER_SIZE          := 30
 CTS_CLUSTER_DIAMETER      := 60
 CTS_GATE_CLUSTER_SIZE     := 8
 CTS_GATE_CLUSTER_DIAMETER := 40
 
+# The early clock gates get delay buffers at their clock pin until their
+# registers' mean reaches the latest gate's, at most this many a gate
+CLOCK_BALANCE_CELL  := BUFx2_ASAP7_75t_SL
+CLOCK_BALANCE_LIMIT := 6
+
+# A leaf whose register clock pins read above this slew (ps) at SS on the
+# global routes is split in two. Sign-off bounds them at 60 ps at TT; in
+# run T2 the routed slew at SS was 4 to 14% above TT, and one leaf went
+# from within this on the global routes to 82 ps routed.
+CTS_LEAF_SLEW := 45
+
+# repair_design aims this far (%) inside the slew and load limits. In
+# run ST3 detailed routing took 74 data pins to 382 ps against 320 ps.
+SLEW_MARGIN := 25
+
 # Hold repair aims this far above zero (ps), because the tile's registers
-# read 4 to 6 ps worse in flat timing of the cluster. Each further ps
+# read 4 to 6 ps worse in flat timing of the cluster, and the routed tile
+# of run T2 kept only 1.0 ps of the 5 ps aimed at. Each further ps
 # costs about 150 buffers on the scan paths alone.
-HOLD_MARGIN         := 5
+HOLD_MARGIN         := 8
 HOLD_BUFFER_PERCENT := 20
 HOLD_CELLS          := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
@@ -125,9 +148,10 @@ SCAN_VARS       := SCAN_FLOP SCAN_ENABLE
 PLACE_VARS      := DONT_USE SDC_FUNC SDC_FILES PLACE_DENSITY SLVT_LIMIT SETUP_MARGIN SCAN_CHAIN_LIMIT SCAN_ENABLE \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_VARS        := DONT_USE SDC_FUNC SDC_FILES SLVT_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
+                   CTS_BUFFER_DISTANCE CLOCK_GATE_SWAP CTS_LEAF_SLEW SLEW_MARGIN CLOCK_BALANCE_CELL CLOCK_BALANCE_LIMIT \
                    CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE \
                    CTS_GATE_CLUSTER_DIAMETER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER GRT_ADJUSTMENT
-ROUTE_VARS      := DONT_USE SDC_FUNC SDC_FILES SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
+ROUTE_VARS      := DONT_USE SDC_FUNC SDC_FILES SETUP_MARGIN SLEW_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER GRT_ADJUSTMENT GRT_SETUP_LIMIT GRT_HOLD_LIMIT
 ECO_VARS        := $(ROUTE_VARS) ECO_CLOCK_SLEW ECO_REPAIR ECO_REROUTE
 FINISH_VARS     := SDC_FUNC SDC_FILES FILL_CELLS SLVT_LIMIT
@@ -138,4 +162,5 @@ SETTINGS_EXPORT := TOP RTL_FILES CLOCK_PERIOD DONT_USE SYNTH_KEEP \
                    SCAN_FLOP SCAN_ENABLE SCAN_CHAIN_LIMIT SDC_FUNC PLACE_DENSITY SLVT_LIMIT SETUP_MARGIN \
                    CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE \
                    CTS_GATE_CLUSTER_DIAMETER HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
+                   CTS_BUFFER_DISTANCE CLOCK_GATE_SWAP CTS_LEAF_SLEW SLEW_MARGIN CLOCK_BALANCE_CELL CLOCK_BALANCE_LIMIT \
                    CLOCK_MIN_LAYER GRT_ADJUSTMENT GRT_SETUP_LIMIT GRT_HOLD_LIMIT ECO_CLOCK_SLEW ECO_REPAIR ECO_REROUTE FILL_CELLS

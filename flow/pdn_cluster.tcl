@@ -54,8 +54,10 @@ add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offs
 
 # The kit's rules want wider cut pitches than pdngen's default via
 # arrays from M6 up: 0.078 um on V6 and V7 for cut spacing, 0.114 um on V8.
+# The stacks from the rails to M7 pass V6 too, where the default pitch
+# left 39,640 spacing markers in run SC1.
 add_pdn_connect -grid cluster -layers {M1 M2}
-add_pdn_connect -grid cluster -layers {M2 M7}
+add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 

@@ -104,7 +104,10 @@ set lines [list [timing_line "global route"]]
 # hold buffers are left for here. They go in with every other cell held,
 # because cells pushed aside came back from the incremental route with
 # detours worth 250 ps of setup.
-reroute_after {repair_design -verbose}
+# Slew and load are repaired with a margin, since detailed routing
+# lengthened the plane file's select nets by up to a fifth (run ST3: 382
+# ps against 320 ps at SS)
+reroute_after {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose}
 reroute_after {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
   unset_dont_use $::env(HOLD_CELLS)
