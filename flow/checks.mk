@@ -266,3 +266,32 @@ check-handshake-bad: $(OWN_BAD)/handshake.tcl
 	$(OPENROAD) $(OWN_BAD)/handshake.tcl > $(OWN_BAD)/handshake_make.log
 	$(call expect_miss,HANDSHAKE_INPUT=$(OWN_BAD)/handshake.odb $(OPENROAD) scripts/handshake_registers.tcl, \
 	  $(OWN_BAD)/handshake.log)
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+.PHONY: handoff-sdc check-handoff check-handoff-bad
+
+# Runs whose databases the views come from, named in each SDC's head
+HANDOFF_RUN_TILE    ?= T4
+HANDOFF_RUN_CLUSTER ?= C4
+
+# Stand-alone SDC of each level, mode and corner beside the views, each
+# timed against the project's own constraints
+handoff-sdc:
+	HANDOFF_RUN_TILE="$(HANDOFF_RUN_TILE)" HANDOFF_RUN_CLUSTER="$(HANDOFF_RUN_CLUSTER)" \
+	  HANDOFF_OUT=$(OWN_CHECKS)/handoff/sdc scripts/handoff_sdc.sh
+
+# Abstracts and netlists in a fresh session, and the cluster timed with
+# the tile's Liberty against flat timing
+check-handoff:
+	HANDOFF_OUT=$(OWN_CHECKS)/handoff scripts/handoff_check.sh
+
+# The cluster abstract with m_res_tvalid taken out
+check-handoff-bad: | $(OWN_BAD)
+	awk '/^  PIN m_res_tvalid$$/ { skip = 1 } !skip { print } /^  END m_res_tvalid$$/ { skip = 0 }' \
+	  $(CLUSTER_VIEWS)/mxu_cluster.lef > $(OWN_BAD)/mxu_cluster_pin_removed.lef
+	! cmp -s $(CLUSTER_VIEWS)/mxu_cluster.lef $(OWN_BAD)/mxu_cluster_pin_removed.lef
+	$(call expect_miss,CLUSTER_LEF=$(OWN_BAD)/mxu_cluster_pin_removed.lef HANDOFF_STEPS=views \
+	  HANDOFF_OUT=$(OWN_BAD)/handoff scripts/handoff_check.sh,$(OWN_BAD)/handoff.log)

@@ -1,0 +1,480 @@
+.. ---------------------------------------------------------------
+.. integration.rst : datasheet of mxu_cluster for chip integration
+.. ---------------------------------------------------------------
+
+=====================================
+Palmira-MXU cluster integration guide
+=====================================
+
+1 Design
+========
+
+``mxu_cluster`` is a hardened block of 387.072 um by 421.200 um in
+ASAP7. It holds sixteen copies of the hardened tile ``mxu_tile`` and the
+logic around them, and it runs its compute domain on ``clk`` at 943 ps
+and its register ring on ``ring_clk`` at 5 ns. A chip places the block
+as a macro, feeds its AXI4-Stream ports from a neighbouring partition,
+chains the register rings of all its clusters, and supplies power on M9
+only. Everything below applies to each copy alike.
+
+The cluster is not signed off (section 11). Figures marked ``[c]`` are
+current figures of the named run and will change with the closure runs
+now under way. Every other figure is fixed by the specification, the
+interface document or the frozen floorplan. Times are at SS (0.63 V,
+100 C) for setup and at FF (0.77 V, 0 C) for hold, with the 5% early and
+late derates and 30 ps (setup) and 8 ps (hold) of clock uncertainty,
+unless stated otherwise. Runs are named as in the run records, and
+"hand-off check" names the sessions of ``flow/handoff_sdc.tcl`` and
+``scripts/handoff_check.tcl`` on the databases of runs T2 and C4, whose
+worst slacks equal those of sign-off runs ST3 and SC1 in every mode and
+corner.
+
+2 Pin map
+=========
+
+Every signal pin is a rectangle of 0.024 um by 0.084 um on the die
+edge, at least 0.096 um (two tracks) from the next. The east edge has no
+signal pin. Positions are the pin centres along the edge, measured from
+the south-west corner, as the table gives them.
+
+=====  =====  ============================================  =====================
+Edge   Layer  Ports                                         Position (um)
+=====  =====  ============================================  =====================
+South  M5     ``clk``                                       1.020
+South  M5     ``ring_clk``                                  1.980
+South  M5     ``rst_n``                                     2.988
+South  M5     ``ring_rst_n``                                3.996
+South  M5     ``ring_in_valid``, ``ring_in_data[7:0]``      5.436 to 12.252
+South  M5     ``ring_out_valid``, ``ring_out_data[7:0]``    13.116 to 19.932
+South  M5     scan ports of tile column 0                   45.900 to 65.244
+South  M5     scan ports of tile column 1                   142.668 to 161.052
+South  M5     ``m_res_tready``, ``m_res_tvalid``,           162.348 to 224.748
+              ``m_res_tlast``, ``m_res_tdata[127:0]``
+South  M5     scan ports of tile column 2                   239.436 to 258.780
+South  M5     scan ports of tile column 3                   336.204 to 355.548
+South  M5     ``scan_in[122:112]``, ``scan_out[122:112]``   383.820 to 385.836
+South  M5     ``scan_en``                                   385.932
+South  M5     ``test_mode``                                 386.028
+West   M4     ``s_act3_*``                                  28.668 to 109.596
+West   M4     ``s_act2_*``                                  125.868 to 206.796
+West   M4     ``s_act1_*``                                  223.068 to 303.996
+West   M4     ``s_act0_*``                                  320.268 to 401.196
+North  M5     ``s_wgt0_*``                                  13.068 to 65.580
+North  M5     ``s_wgt1_*``                                  109.836 to 162.348
+North  M5     ``s_wgt2_*``                                  206.604 to 259.116
+North  M5     ``s_wgt3_*``                                  303.372 to 355.884
+=====  =====  ============================================  =====================
+
+The clock and reset pins sit together at the south-west corner, where
+the cluster's clock trunk starts. Each stream port starts with its
+tvalid, tlast and tready pins and continues with tdata from bit 0, and
+each tdata bit stands level with the pin of the tile that it feeds. The
+scan ports of tile t (t = 4 x row + column) are ``scan_in`` and
+``scan_out`` bits 7t to 7t + 6, below the tile's own scan pins. The
+scan ports of the cluster's own chains, ``scan_en`` and ``test_mode`` sit
+at the south-east corner. The supply pins are on M9 (section 8).
+
+3 Clocks
+========
+
+Both clocks enter at the south-west corner. The cluster's tree drives
+its own flip-flops and the centre clock pin of every tile, and the top's
+flip-flops hang on taps delayed to the tiles' mean arrival
+(specification, section 9). The insertion delays from the ``clk`` and
+``ring_clk`` pins are given in the table below.
+
+=================================================  ===========  ===========  =========
+Figure                                             SS (ps)      FF (ps)      Run
+=================================================  ===========  ===========  =========
+``clk``, mean arrival at the top's flip-flops      571.4 [c]    388.6 [c]    SC1
+``clk``, latest flip-flop of the domain, tiles in  644.9 [c]    454.3 [c]    F1
+``clk``, skew across the domain, tiles in          118.2 [c]    94.1 [c]     F1
+``ring_clk``, mean arrival at the ring's           82.7 [c]     50.1 [c]     SC1
+flip-flops
+=================================================  ===========  ===========  =========
+
+The mean arrivals are read with the derates. The latest flip-flop and
+the skew are read without them, as the specification (section 9) reads
+its limits of 595 ps and 100 ps, which F1 misses.
+
+The port budgets of section 4 count from the mean arrival, so the
+partition that drives the activation and weight streams and takes the
+results (the SRAM partition) must clock the registers at its end of
+these ports at the cluster's mean arrival: ``clk`` at the cluster pin
+plus 571.4 ps at SS and plus 388.6 ps at FF [c] (SC1), at both corners.
+Each picosecond by which that partition's registers are clocked later
+is taken from the setup budget of the cluster's inputs that it drives
+(``s_act*`` and ``s_wgt*`` data, tvalid and tlast, ``m_res_tready``) and
+from the hold margin of the outputs that it takes (``m_res*``, every
+tready). Each picosecond earlier is taken from the hold margin of those
+inputs and from the setup budget of those outputs. The hand-off SDC
+gives the arrival as two numbers for each corner, early for hold and
+late for setup (section 4.2).
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing
+between them inside the cluster is bounded to 943 ps and has no hold
+relation, so the chip may derive the two clocks from any sources.
+
+4 Port budgets
+==============
+
+4.1 Budgets
+-----------
+
+Every port of an interface takes the budget in the table, tready
+included. Input delays are the time that the outside takes after the
+clock edge at the cluster's mean arrival, output delays the time that
+it needs before the next edge, and minimum delays are 0. Each input is
+driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF
+(interface, section 4).
+
+=====================================  ============  ================  ============
+Ports                                  Clock         Input (ps)        Output (ps)
+=====================================  ============  ================  ============
+``s_act*``                             ``clk``       424               424
+``s_wgt*``                             ``clk``       377               377
+``m_res*``                             ``clk``       472               472
+``ring_in*``, ``ring_out*``            ``ring_clk``  2,500             2,500
+Scan chains 0 to 121, function         ``clk``       235.75            235.75
+Scan chain 122, function               ``ring_clk``  1,250             1,250
+Scan chains, shift                     own chain     2,500             2,500
+Other ports, shift                     own domain    5,000             5,000
+``rst_n``, ``ring_rst_n``, function    none          943 to the        none
+                                                     synchronizer
+=====================================  ============  ================  ============
+
+The scan ports take a quarter of their clock's period in both modes.
+The resets are asynchronous in function mode (section 5) and are
+bounded only from the pin to the first stage of their synchronizer.
+
+4.2 Hand-off constraints
+------------------------
+
+The project's constraints express every budget against a register of
+the cluster, chosen by the sign-off helper nearest the mean arrival,
+through ``-reference_pin``. For integration they are written out with
+every such value resolved to a plain number of picoseconds from the
+clock edge at the cluster's pin, one file for each mode and corner
+(``mxu_cluster.func.ss.sdc`` and so on, section 10). OpenSTA counts a
+reference pin's late arrival on the setup side of both inputs and
+outputs and its early arrival on the hold side, so each file carries
+two arrivals for each clock, listed in its head. The table gives those
+of the current database.
+
+============  ======  ==================  ==================
+Clock         Corner  Early (ps)          Late (ps)
+============  ======  ==================  ==================
+``clk``       SS      532.674 [c]         610.163 [c]
+``clk``       FF      361.056 [c]         416.139 [c]
+``ring_clk``  SS      75.497 [c]          89.990 [c]
+``ring_clk``  FF      45.956 [c]          54.188 [c]
+============  ======  ==================  ==================
+
+Both modes use the same registers and arrivals (C4, hand-off check). An activation input, for example, reads ``-max 1034.163`` and
+``-min 532.674`` at SS: 424 ps after the late and 0 ps after the early
+arrival. A file holds for its own corner only, since the arrivals at SS
+and FF differ by 170 to 190 ps.
+
+4.3 Current slacks
+------------------
+
+The worst slack of each interface at its own ports is given below,
+setup at SS and hold at FF in function mode (C4, hand-off check, equal
+to SC1 at the worst path).
+
+===============================  ==================  ==================
+Ports                            Setup, SS (ps)      Hold, FF (ps)
+===============================  ==================  ==================
+``s_act*`` inputs                22.4 [c]            -3.5 [c]
+``s_act*_tready``                320.2 [c]           58.4 [c]
+``s_wgt*`` inputs                35.9 [c]            -17.7 [c]
+``s_wgt*_tready``                277.3 [c]           71.7 [c]
+``m_res_tready``                 44.8 [c]            7.8 [c]
+``m_res*`` outputs               287.1 [c]           29.8 [c]
+``ring_in*``                     1,987.6 [c]         3.5 [c]
+``ring_out*``                    2,334.4 [c]         45.3 [c]
+``rst_n``, ``ring_rst_n``        882.5 [c]           none
+===============================  ==================  ==================
+
+The negative hold slacks stand behind ``s_act3_tvalid`` and
+``s_wgt3_tvalid`` and are listed as not signed off.
+
+5 Resets
+========
+
+5.1 Each domain alone
+---------------------
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain.
+Each is active low, asserted asynchronously and synchronized in its own
+domain by one two-flop synchronizer, and a pulse must last at least
+three cycles of its clock (interface, section 7). A compute reset
+closes every tready and ``m_res_tvalid`` one edge after its
+synchronizer output asserts. When the synchronizer output deasserts at
+edge F, the internal reset of the sequencer, the port slices and all
+sixteen tiles deasserts at F + 4, and the logic works from F + 5
+(interface, section 7.1). The running job is abandoned and
+``STATUS.JOB_ABORTED`` is set, while the ring domain keeps working. A
+ring reset stops the node from the edge after its synchronizer output
+asserts, drops the configuration, the job counters and a pending start,
+and leaves the compute domain running (interface, section 7.2).
+
+The chip may reset one cluster while the others run, and may reset
+either domain of a cluster without the other. Because each pin is
+synchronized on its own, clusters reset together need not leave reset
+on one edge, and nothing in a cluster depends on its neighbours doing
+so. A frame that a ring reset cuts is not forwarded, and the next
+cluster drops the part it saw.
+
+5.2 Power-up
+------------
+
+At power-up the chip takes the steps below in order.
+
+1. Hold ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` low
+   while the supply settles.
+2. Start ``clk`` and ``ring_clk`` and keep both resets low for at least
+   three cycles of each clock after it runs.
+3. Release both resets, in either order.
+4. Wait until ``STATUS.COMPUTE_RESET`` reads 0 over the ring before the
+   first write to ``START``, since a start is refused (code 1) while it
+   is set.
+
+Either order of release is safe, because each end of the configuration
+handshake returns to idle on its own reset and serves a request that is
+high when the other end leaves reset (specification, section 6.1).
+``COMPUTE_RESET`` stays set after the compute reset ends until the first
+status image taken after it has reached the ring domain (interface,
+section 5.2), so the host polls ``STATUS`` until it clears.
+
+6 Register ring
+===============
+
+6.1 Daisy chain
+---------------
+
+The register rings of the clusters are chained into one ring. The host
+drives ``ring_in`` of the first cluster, the ``ring_out`` of each cluster drives ``ring_in``
+of the next, and the last ``ring_out`` returns to the host. A request
+carries a hop count in its header: a cluster executes a request that
+arrives with count 0 and answers in its place, forwards a request with
+a higher count with the count less one, and forwards every response
+unchanged (interface, section 5.1). A request for cluster n, counted
+from 0 at the first, carries count n, so the six-bit count reaches 64
+clusters. Every byte leaves a cluster exactly seven ``ring_clk`` cycles
+after it arrived, so a frame crosses 32 clusters in 224 cycles
+(1.12 us), and frames keep their spacing along the chain.
+
+6.2 Timing between clusters
+---------------------------
+
+The ring ports take 2.5 ns of the 5 ns period on each side, counted
+from the mean arrival at the ring's flip-flops (section 4). Both
+budgets describe the same outside interval from its two ends, so a
+direct link leaves the wire between two clusters, and the skew of
+``ring_clk`` between them, only the slack that the two clusters leave
+at their ports. The table gives those slacks and their sum.
+
+=============================  ==================  ==================
+Figure                         Setup, SS (ps)      Hold, FF (ps)
+=============================  ==================  ==================
+``ring_out*`` of the sender    2,334.4 [c]         45.3 [c]
+``ring_in*`` of the receiver   1,987.6 [c]         3.5 [c]
+Sum, for the link              4,322.0 [c]         48.8 [c]
+=============================  ==================  ==================
+
+A link is met when its longest delay, plus the amount by which the
+sender's ``ring_clk`` is later than the receiver's, stays within the
+setup sum, and when the amount by which the receiver's ``ring_clk`` is
+later than the sender's, less the link's shortest delay, stays within
+the hold sum (C4, hand-off check). Hold is therefore the binding figure.
+The chip must balance ``ring_clk`` between neighbours to within 48.8 ps
+[c] plus the link's shortest delay, or add delay on the link.
+
+7 Scan
+======
+
+7.1 Chains
+----------
+
+Each tile has 7 chains and the cluster's own logic has 10 chains on
+``clk`` and one on ``ring_clk``, 123 chains in all, each of at most
+1,000 flip-flops. The longest holds 927 (check-scan of commit
+``20083e9``). Chains invert, since the scan flip-flop has only an
+inverted output. The bits of ``scan_in`` and ``scan_out`` map to the
+chains as the table shows (interface, section 6).
+
+===================  =========================================
+Bits                 Chain
+===================  =========================================
+7t + n               tile t (t = 4 x row + column), chain n
+112 to 121           cluster logic on ``clk``, chains 0 to 9
+122                  cluster logic on ``ring_clk``
+===================  =========================================
+
+No chain mixes the two domains, so chain 122 shifts on ``ring_clk`` and
+every other chain on ``clk``.
+
+7.2 Modes
+---------
+
+In function mode ``scan_en`` and ``test_mode`` are held at 0. In shift
+mode both are held at 1, both clocks run at 100 MHz (10 ns), and with
+``test_mode`` high each domain's internal reset in the cluster's own
+logic comes straight from its reset port, so that a capture cycle can
+apply it. Inside a tile the reset register is itself a scan flip-flop.
+Neither ``scan_en`` nor ``test_mode`` is timed as a switching signal in
+either mode, so the tester must let them settle before the next edge.
+
+7.3 Shift timing
+----------------
+
+In shift the scan ports take 2.5 ns and every other port 5 ns of the
+10 ns period (section 4.1). Worst slacks at the scan ports in shift are
+given below (C4, hand-off check, equal to SC1 at the worst path).
+
+===============================  ==================  ==================
+Ports                            Setup, SS (ps)      Hold, FF (ps)
+===============================  ==================  ==================
+``scan_in``, tile chains         7,024.0 [c]         14.1 [c]
+``scan_in``, chains 112 to 121   6,921.2 [c]         -11.7 [c]
+``scan_in[122]``                 7,234.3 [c]         107.3 [c]
+``scan_out``, tile chains        7,053.9 [c]         58.3 [c]
+``scan_out``, chains 112 to 121  6,857.0 [c]         153.8 [c]
+``scan_out[122]``                7,057.8 [c]         208.4 [c]
+``rst_n``                        3,859.7 [c]         -80.8 [c]
+``ring_rst_n``                   4,327.9 [c]         -10.4 [c]
+===============================  ==================  ==================
+
+The hold misses at ``scan_in[112]`` and at the resets are listed as not
+signed off. At SS ``rst_n`` reads -91.4 ps [c] (SC1).
+
+With the kit's clock-gate Liberty, OpenSTA passes no clock through a
+gate whose SE is held at 1. Sign-off times shift with the gate passing
+its clock, and the hand-off check moves the case on ``scan_en`` to the
+SE pins of the scan flip-flops to the same effect. A chip-level session
+must do one or the other, or every gated register goes untimed in
+shift.
+
+8 Power
+=======
+
+8.1 Supply points
+-----------------
+
+The cluster is fed only on M9. Its supply pins are its M9 straps, 36 for
+each rail, 1.6 um wide and 420.678 um long, running north to south at a
+pitch of 10.8 um, with VSS centred at 2.7 + 10.8k um and VDD at
+5.3 + 10.8k um from the west edge. M8 below carries the same mesh east
+to west. Sign-off feeds the mesh at bump sites on a 50 um grid for each
+rail, the two rails offset by half a pitch, each site modelled as
+sources on every strap of its rail under a 16 um pad, as the table
+shows. The drop figures of section 8.2 hold only when the chip feeds the
+straps at these sites.
+
+=====  ==============================  ======  ==============================
+Rail   Sites (um)                      Sites   Average current per site
+=====  ==============================  ======  ==============================
+VDD    x = 25 + 50i, y = 25 + 50j,     64      2.9 mA [c]
+       i and j from 0 to 7
+VSS    x = 50 + 50i, y = 50 + 50j,     56      3.3 mA [c]
+       i from 0 to 6, j from 0 to 7
+=====  ==============================  ======  ==============================
+
+The currents share the cluster's 131.3 mW at the bench workload at TT
+(0.70 V, 187.5 mA a rail) evenly among the sites (SC1 [c]). The peak
+current of a site was not analysed.
+
+8.2 Static drop
+---------------
+
+The specification (section 10) allows 3% of static drop and shares it
+as 0.75% inside the tile and 2.25% from the supply points to the tile
+pins and to the cluster's own rails. The whole 3% is thus counted from
+the supply points, and none of it is left to the chip. The chip must
+hold every supply point at the supply voltage, and any drop in its
+package, bumps or grid is its own. The current figures use 1.16% of the
+cluster's share (8.09 mV at 0.70 V, SC1 [c]) and 0.205% of the tile's
+(ST3 [c]). The rest of the two shares is not allotted to the chip.
+
+9 Routing above and around the cluster
+======================================
+
+The cluster routes its signals on M2 to M7 and carries only its power
+mesh on M8 and M9. The abstract obstructs every layer from M1 to M9
+over the whole outline, so no chip signal may cross the cluster on any
+layer. The chip connects to the cluster only at the signal pins of
+section 2 and at the M9 straps.
+
+The abstract carries no halo. Rails and straps of both supplies reach
+the west and east edges on M1, M2 and M8, and M6 straps reach the east
+edge. They are part of the supply pins, so the space between
+neighbouring clusters must keep other metal clear of them and leave
+room to reach the signal pins on M4 and M5. No figure for that space has
+been derived.
+
+10 Views and corners
+====================
+
+The hand-off views of each level are listed below. Each Liberty view is
+written for one corner in a session of its own, from the routed
+database and its extracted parasitics, in function mode with ``scan_en``
+left free and with no driving cell on the clock pin.
+
+=====================================  ============================================
+File                                   Contents
+=====================================  ============================================
+``mxu_cluster.lef``                    abstract, pins and obstructions (C4 [c])
+``mxu_cluster_ss.lib``, ``_tt``,       timing views at SS, TT (0.70 V, 25 C) and
+``_ff``                                FF, tiles by their own views (C4 [c])
+``mxu_cluster.MODE.CORNER.sdc``        hand-off constraints, func and shift at SS
+                                       and FF, plain numbers (section 4.2)
+``6_final.v``, ``6_final.spef``        final netlist without fill and tap cells,
+                                       extracted parasitics, one set for all
+                                       corners (C4 [c])
+``6_final.gds``                        stream with the tiles' own (C4 [c])
+``mxu_tile.lef``, ``mxu_tile_*.lib``   abstract and timing views of the tile (T2)
+=====================================  ============================================
+
+The Liberty views list ``VDD`` and ``VSS`` as input pins without timing,
+not as supply pins, as the timing model writer leaves them. Their setup
+and hold checks are single values that do not depend on the slew at the
+pin. Timed with the tile's views and timed flat with the tile netlist
+and parasitics, the cluster's ports agree to within 0.1 ps, except the
+ports of the scan chains that pass through the tiles. There the views
+are optimistic by up to 80.8 ps of setup slack at ``scan_in`` (SS),
+where the cluster brings a slew of about 300 ps to the tile pin, and by
+up to 28.1 ps of hold slack at ``scan_out`` (SS) and 13.6 ps at
+``scan_in`` (FF), where the flat netlist leaves 0.5 ps (C4 and T2,
+hand-off check [c]). The cluster's views inherit this on its scan
+ports, so chip-level timing of the scan ports should use the flat
+netlists.
+
+11 What is not signed off
+=========================
+
+The items below stand open, each with its run. All but the last two are
+among the project's pending sign-off items, which the closure runs now
+under way address.
+
+==========================================  ==========================================
+Item                                        State
+==========================================  ==========================================
+Cluster routing, DRC and LVS                1,451 router markers and 119 shorts in the
+                                            stream left by the router's pass limit,
+                                            and deck errors on the double-width clock
+                                            spine (SC1 [c])
+Cluster hold                                -17.7 ps at FF behind ``s_wgt3_tvalid``,
+                                            -91.4 ps in shift on ``rst_n`` (SC1 [c])
+Clock-pin slew of the top's flip-flops      55 pins up to 105 ps at TT against 60 ps
+                                            (SC1 [c])
+Cluster data slew                           162 pins above 320 ps at SS, at the router
+                                            markers (SC1 [c])
+Clock insertion and skew of the domain      644.9 ps and 118.2 ps at SS against 595
+                                            and 100 ps (F1 [c])
+Tile slews                                  74 data pins up to 382 ps and 12 clock
+                                            pins at 78.7 ps (ST3 [c])
+Tile sign-off on the frozen RTL             ST3 predates commit ``20083e9``
+Scan ports of the tile views                section 10 (hand-off check [c])
+Abutment, chip-level spacing and bumps      not analysed
+==========================================  ==========================================
