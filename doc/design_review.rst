@@ -377,3 +377,76 @@ alone, with no other document of the project.
      - 24,156 throughout; 44% is the fill after rounding to whole rows;
        the floorplan check allows 58% within 1 point.
      - ``make tile-check-floorplan``
+
+
+6 Review of the closure changes to the clock and routing plan
+=============================================================
+
+The clock cells became SLVT at both levels, the spine wire 0.16 um, the
+tile's early clock gates got delay buffers, slow clock leaves are split,
+and the cluster flow reads a routing abstract of the tile with M5 blocked
+at the top. Sections 8 to 10 of the specification, as changed, were
+reviewed against the requirements alone. The faults shown and their
+answers are below. Rows marked open stay on the list of closure work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-38
+     - Serious
+     - With the tile's routed skew growing as in T2 (+25 ps from the
+       global route) and 42 ps outside the tile as in F1, the balanced
+       tile (40.1 ps at global route, T4) would leave the domain near
+       108 ps against 100 ps.
+     - Open. The routed tile of T4 and flat timing on the rebuilt
+       cluster decide it; balancing on extracted wires in the ECO stage
+       is the next step if the routed tile grows as before.
+     - ``make check-flat`` on the rebuilt levels (not run yet)
+   * - DR-39
+     - Moderate
+     - A gate 1 ps early would get a 20 ps buffer and become the latest
+       gate, moving the latest register.
+     - The count is rounded down past a quarter step, so a gate ends at
+       most 5 ps beyond the latest and at most 15 ps short of it.
+     - ``flow/clock_gates.tcl``; T4 stage summary (group means 192.9 to
+       213.3 ps from 170.9 to 207.3 ps)
+   * - DR-40
+     - Moderate
+     - A split leaf's registers arrive earlier and its siblings later, so
+       a split after the gate balancing moves the balanced means.
+     - Open as a weakness. The split touches 2 to 3 leaves of the tile
+       (T3, T4); the routed skew of T4 shows the effect.
+     - T4 stage summary; sign-off ``clocks`` of the tile
+   * - DR-41
+     - Serious
+     - The tile's clock pin is on M5 at the tile centre, under the
+       top-level M5 blockage, so no via could reach it.
+     - The routing abstract keeps the exact M5 shapes within 1.0 um of
+       every M5 signal pin inside the tile, and the blockage leaves that
+       window open.
+     - Cluster floorplan log (one window a tile); detailed route of the
+       rebuilt cluster (not run yet)
+   * - DR-42
+     - Moderate
+     - In the 0.3 um bands the cluster router sees free M5 between the
+       tile's shapes, which the delivered abstract obstructs whole, so a
+       check against the delivered abstract could report shapes there.
+     - Open. The merged stream holds the tile's real shapes, which the
+       deck checks; the bands hold only the exact shapes the router must
+       avoid.
+     - Sign-off ``drc`` and ``lvs`` of the rebuilt cluster (not run yet)
+   * - DR-43
+     - Minor
+     - A via cut under a 0.16 um spine wire, or several 0.032 um cuts
+       across a wide strap, break the deck's rule that a via be as wide
+       as the metal it lands on (V5.M6.AUX.2, V6.M7.AUX.2).
+     - No change. Sign-off judges these rules against stock blocks, which
+       carry them too; run SC1 failed V6 spacing only, which the 0.078 um
+       cut pitch removes.
+     - Sign-off ``drc`` of run SC1 (V6.M7.AUX.2 not failed)

@@ -423,6 +423,16 @@ pins in the channel; weight broadcasts run south on M7 and drop into each
 tile's north pins. Repeaters stand only in channels and margins. The
 cluster routes signals to M7; M8 and M9 carry power only.
 
+The cluster flow reads a routing abstract of the tile, in which M5 is
+obstructed only by its exact shapes within 0.3 um of the north and south
+edges, beside the M5 pins. A top-level M5 blockage covers the rest of each
+tile. The global router halves the tracks of a transition layer over any
+macro obstruction of the layer below that spans two gcells, and M6 is one
+(its via landing from M7 is wider than 80% of its pitch). With the
+complete abstract it counted 4 of the 9 M6 tracks in each gcell over a
+tile, where the detailed router has all of them. The complete abstract is
+the one delivered, and sign-off reads it.
+
 9 Clock tree
 ============
 
@@ -431,11 +441,26 @@ south strip and north up the middle channel to the centre of the grid.
 From there an H-tree in the channels reaches the four quadrant centres.
 Each quadrant centre drives one buffer per tile in the vertical channel
 beside the tile, level with its centre, and that buffer drives the tile's
-centre clock pin. The spine runs on M7 and M6 with double width, and its
-repeaters stand at most 200 um apart. The top's own flip-flops hang on
-taps delayed to the tiles' mean arrival. Port budgets count from the mean
-clock arrival at the registers (interface, section 4), never from the
-clock port's edge.
+centre clock pin. The spine runs on M7 and M6 at 0.16 um, the first width
+of the kit's width table above the minimum (the deck forbids even
+multiples of the minimum width), and its repeaters stand at most 200 um
+apart. Its buffers, the tiles' drivers, the taps and every tree buffer
+and clock gate at both levels are SLVT cells, which are under 2% of the
+cells against the 32% SLVT limit. The top's own flip-flops hang on taps
+delayed to the tiles' mean arrival. Port budgets count from the mean clock
+arrival at the registers (interface, section 4), never from the clock
+port's edge.
+
+Inside the tile the tree builder balances the clock gates as sinks of the
+upper tree, but not the subtrees below them. The registers behind one
+gate lie within about 15 ps of each other, while the gates' means spread
+over 36 ps at SS on the placement estimate. After the tree is built, each
+early gate gets delay buffers (``BUFx2``, SLVT, about 20 ps each at SS) at
+its clock pin until its registers' mean reaches the latest gate's, at most
+six a gate. A tree leaf whose registers see more than 45 ps of slew at SS
+on the global routes is split by a second driver on the same parent net
+(40 ps on the placement estimate at the cluster), since sign-off bounds
+the slew at register clock pins at 60 ps at TT.
 
 The budgets below are read on the propagated tree without the 5% early
 and late derates, which apply to the timing checks alone.
@@ -451,12 +476,33 @@ Port to the top's flip-flops                    tiles' mean      30 ps from the
 Whole domain                                    595 ps at most   100 ps at most
 ==============================================  ===============  ==============
 
+The measured figures at each stage are given below, at SS, with the run
+that gave each. The tile's figures are its latest register and the
+spread of all its registers; the cluster's are the latest tile clock pin
+and the latest top register.
+
+=========================================  ==========  ==========  =============
+Stage                                      Insertion   Skew        Run
+=========================================  ==========  ==========  =============
+Tile, LVT tree, global route               240.1 ps    50.7 ps     T2
+Tile, LVT tree, routed                     258.5 ps    76.2 ps     T2
+Tile, SLVT tree, global route              211.2 ps    51.7 ps     T3
+Tile, SLVT tree and gates balanced,        220.3 ps    40.1 ps     T4
+global route
+Cluster, 0.064 um LVT spine, tile pins,    416.7 ps    n/a         C4
+placement estimate
+Cluster, 0.16 um SLVT spine, tile pins,    363.4 ps    n/a         C5
+placement estimate
+Whole domain, flat, routed                 644.9 ps    118.2 ps    F1 (T2, C4)
+=========================================  ==========  ==========  =============
+
 10 Power grid
 =============
 
 The tile has M1 and M2 rails and M3 and M5 straps; its M5 straps are its
 power pins. The cluster has M1 and M2 rails of its own in the margins and
-channels, joined to its M7 straps by via stacks, and adds M6 straps over
+channels, joined to its M7 straps by via stacks at a cut pitch of
+0.078 um (the deck's V6 spacing), and adds M6 straps over
 the tiles and an M8 and M9 mesh; it joins the tile pins from M6. It is fed at supply points on M9 about 50 um
 apart for each rail, each given as sources over its 16 um pad footprint.
 The 3% static drop is shared as 0.75% in the tile and 2.25% from the

@@ -16,6 +16,7 @@ TILE_LEF    := $(TILE_VIEWS)/mxu_tile.lef
 # (um) from the tile's north and south edges and blocked at the top
 TILE_ROUTE_LEF := $(TILE_VIEWS)/mxu_tile_route.lef
 ROUTE_LEF_BAND := 0.3
+ROUTE_LEF_WINDOW := 1.0
 TILE_LIB_SS := $(TILE_VIEWS)/mxu_tile_ss.lib
 TILE_LIB_FF := $(TILE_VIEWS)/mxu_tile_ff.lib
 TILE_LIB_TT := $(TILE_VIEWS)/mxu_tile_tt.lib
@@ -147,7 +148,7 @@ TILE_GDS                  := $(TILE_DIR)/6_final.gds
 CLUSTER_ENV = TOP=mxu_cluster BUILD_DIR=$(CLUSTER_DIR) LOGS=$(CLUSTER_LOGS) REPORTS=$(CLUSTER_REPORTS) \
   RTL_FILES="$(CLUSTER_RTL)" CLOCK_PERIOD=$(CLUSTER_PERIOD) SYNTH_KEEP="$(CLUSTER_KEEP)" \
   DONT_USE="$(CLUSTER_DONT_USE)" SYNTH_LIBS="$(SYNTH_LIBS) $(TILE_LIB_SS)" \
-  CELL_LEFS="$(CELL_LEFS) $(TILE_ROUTE_LEF)" ROUTE_LEF_BAND=$(ROUTE_LEF_BAND) LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS)" LIBS_FF="$(LIBS_FF) $(TILE_LIB_FF)" \
+  CELL_LEFS="$(CELL_LEFS) $(TILE_ROUTE_LEF)" ROUTE_LEF_BAND=$(ROUTE_LEF_BAND) ROUTE_LEF_WINDOW=$(ROUTE_LEF_WINDOW) LIBS_SS="$(LIBS_SS) $(TILE_LIB_SS)" LIBS_FF="$(LIBS_FF) $(TILE_LIB_FF)" \
   SITE=$(CLUSTER_SITE) TAP_CELL=$(CLUSTER_TAP_CELL) TAP_DISTANCE=$(CLUSTER_TAP_SPACING) \
   CHANNEL=$(CLUSTER_CHANNEL) CHANNEL_MAX=$(CLUSTER_CHANNEL_MAX) MARGIN_UTILIZATION=$(CLUSTER_MARGIN_FILL) \
   SCAN_FLOP_AREA=$(CLUSTER_SCAN_AREA) TILE_MASTER=mxu_tile PDN_TCL=flow/pdn_cluster.tcl \
@@ -207,13 +208,13 @@ CLUSTER_ROUTE_VARS  := CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUST
 CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES
 
 $(CLUSTER_STAMPS)/views.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_views.tcl $(TILE_SDC) constraints/mxu_tile.common.sdc constraints/mxu_tile.scan.sdc,TILE_SOURCE ROUTE_LEF_BAND $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_views.tcl $(TILE_SDC) constraints/mxu_tile.common.sdc constraints/mxu_tile.scan.sdc,TILE_SOURCE ROUTE_LEF_BAND ROUTE_LEF_WINDOW $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/synth.hash: FORCE $(TILE_LIB_SS)
 	$(call stamp,flow/synth.tcl $(CLUSTER_RTL) $(TILE_LIB_SS),$(CLUSTER_SYNTH_VARS))
 
 $(CLUSTER_STAMPS)/floorplan.hash: FORCE $(TILE_ROUTE_LEF)
-	$(call stamp,flow/load.tcl flow/cluster_floorplan.tcl flow/pdn_cluster.tcl $(TILE_ROUTE_LEF),$(CLUSTER_FLOORPLAN_VARS) ROUTE_LEF_BAND $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_floorplan.tcl flow/pdn_cluster.tcl $(TILE_ROUTE_LEF),$(CLUSTER_FLOORPLAN_VARS) ROUTE_LEF_BAND ROUTE_LEF_WINDOW $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/scan.hash: FORCE
 	$(call stamp,flow/load.tcl flow/scan_swap.tcl,$(CLUSTER_SCAN_VARS) $(KIT_VARS))
@@ -231,7 +232,7 @@ $(CLUSTER_STAMPS)/place.hash: FORCE $(TILE_LIB_SS)
 cluster-views: $(TILE_LEF) $(TILE_ROUTE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT)
 
 $(TILE_LEF): $(TILE_SOURCE) $(CLUSTER_STAMPS)/views.hash
-	$(call cluster_openroad,$(VIEW_ENV) VIEW=lef VIEW_FILE=$@ ROUTE_VIEW_FILE=$(TILE_ROUTE_LEF) ROUTE_LEF_BAND=$(ROUTE_LEF_BAND),flow/cluster_views.tcl,$(TILE_VIEWS),lef)
+	$(call cluster_openroad,$(VIEW_ENV) VIEW=lef VIEW_FILE=$@ ROUTE_VIEW_FILE=$(TILE_ROUTE_LEF) ROUTE_LEF_BAND=$(ROUTE_LEF_BAND) ROUTE_LEF_WINDOW=$(ROUTE_LEF_WINDOW),flow/cluster_views.tcl,$(TILE_VIEWS),lef)
 # Written in the same session as the abstract
 $(TILE_ROUTE_LEF): $(TILE_LEF)
 	@test -f $@
@@ -268,7 +269,7 @@ $(CLUSTER_STAMPS)/cts.hash: FORCE $(TILE_LIB_SS) $(TILE_LIB_FF)
 	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_cts.tcl flow/clock_leaves.tcl flow/cluster_shift_hold.tcl $(CLUSTER_SDC_FILES) $(TILE_LIB_SS) $(TILE_LIB_FF),$(CLUSTER_CTS_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/route.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_route.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ROUTE_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_route.tcl flow/cluster_spine_rc.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ROUTE_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_finish.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))

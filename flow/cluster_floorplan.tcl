@@ -221,7 +221,8 @@ tapcell \
 source $::env(PDN_TCL)
 
 # M5 over each tile, which the tile's routing abstract leaves open except
-# at its north and south edges, is blocked at the top instead. Set after
+# at its north and south edges and around its clock pin, is blocked at the
+# top instead. Set after
 # the grid, so that the vias from the tiles' M5 straps to M6 stay out of
 # it.
 set m5   [$tech findLayer M5]
@@ -236,6 +237,44 @@ foreach box [$tile_master getObstructions] {
 if {$extent eq ""} {
   utl::error FLW 96 "the tile abstract has no whole-layer M4 obstruction to size the M5 blockage by"
 }
+
+# Windows around the tile's M5 signal pins inside the bands, the clock pin
+# at its centre, where the routing abstract keeps the exact shapes
+set reach   [dbu $::env(ROUTE_LEF_WINDOW)]
+set windows {}
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"
+          && [$box yMin] >= [lindex $extent 1] + $band && [$box yMax] <= [lindex $extent 3] - $band} {
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                              [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+}
+
+# A box less one window inside it, as up to four boxes
+proc box_minus {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$wy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $wy0] }
+  if {$wy1 < $y1} { lappend pieces [list $x0 $wy1 $x1 $y1] }
+  set low  [expr {max($y0, $wy0)}]
+  set high [expr {min($y1, $wy1)}]
+  if {$wx0 > $x0} { lappend pieces [list $x0 $low $wx0 $high] }
+  if {$wx1 < $x1} { lappend pieces [list $wx1 $low $x1 $high] }
+  return $pieces
+}
+
+set blockages 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} {
     continue
@@ -245,9 +284,18 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lassign $extent x0 y0 x1 y1
-  odb::dbObstruction_create $block $m5 \
-    [expr {$x + $x0}] [expr {$y + $y0 + $band}] [expr {$x + $x1}] [expr {$y + $y1 - $band}]
+  set boxes [list [list [expr {$x + $x0}] [expr {$y + $y0 + $band}] [expr {$x + $x1}] [expr {$y + $y1 - $band}]]]
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    set placed [list [expr {$x + $wx0}] [expr {$y + $wy0}] [expr {$x + $wx1}] [expr {$y + $wy1}]]
+    set boxes [concat {*}[lmap box $boxes {box_minus $box $placed}]]
+  }
+  foreach box $boxes {
+    odb::dbObstruction_create $block $m5 {*}$box
+    incr blockages
+  }
 }
+puts "$blockages M5 blockages over the tiles, [llength $windows] pin windows a tile"
 
 # ---------------------------------------------------------------
 # Pins

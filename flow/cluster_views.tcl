@@ -26,13 +26,36 @@ if {$view eq "lef"} {
   # M5 that spans two gcells, since VIA67 makes M6 a transition layer, and
   # counted 4 of 9 M6 tracks over each tile where the detailed router has
   # all 9. Only the exact M5 shapes within ROUTE_LEF_BAND of the north and
-  # south edges stay, beside the M5 pins, and the cluster floorplan blocks
-  # M5 over the rest of each tile at the top level.
+  # south edges and within ROUTE_LEF_WINDOW of the clock pin stay, and the
+  # cluster floorplan blocks M5 over the rest of each tile at the top level.
   set route_output $::env(ROUTE_VIEW_FILE)
   set exact        [file rootname $route_output]_exact.lef
   set band         $::env(ROUTE_LEF_BAND)
   write_abstract_lef -bloat_factor 0 $exact
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] yMax]]
+
+  # Windows around the M5 signal pins inside the tile (the clock pin at
+  # its centre), where the exact shapes stay too
+  set reach   $::env(ROUTE_LEF_WINDOW)
+  set windows {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set y0 [ord::dbu_to_microns [$box yMin]]
+        set y1 [ord::dbu_to_microns [$box yMax]]
+        if {$y0 >= $band && $y1 <= $height - $band} {
+          lappend windows [list [expr {[ord::dbu_to_microns [$box xMin]] - $reach}] [expr {$y0 - $reach}] \
+                                [expr {[ord::dbu_to_microns [$box xMax]] + $reach}] [expr {$y1 + $reach}]]
+        }
+      }
+    }
+  }
 
   set rects {}
   set layer ""
@@ -48,6 +71,13 @@ if {$view eq "lef"} {
       }
       if {$y1 > $height - $band} {
         lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $x0 [expr {max($y0, $height - $band)}] $x1 $y1]
+      }
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 > $wx0 && $x0 < $wx1 && $y1 > $wy0 && $y0 < $wy1} {
+          lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] \
+            [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+        }
       }
     }
   }
@@ -68,7 +98,7 @@ if {$view eq "lef"} {
   set file [open $route_output w]
   puts -nonewline $file $text
   close $file
-  puts "[llength $rects] M5 edge shapes in $route_output"
+  puts "[llength $rects] M5 shapes at the edges and [llength $windows] pin windows in $route_output"
   exit
 }
 
