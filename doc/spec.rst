@@ -489,10 +489,13 @@ Tile, LVT tree, routed                     258.5 ps    76.2 ps     T2
 Tile, SLVT tree, global route              211.2 ps    51.7 ps     T3
 Tile, SLVT tree and gates balanced,        220.3 ps    40.1 ps     T4
 global route
+Tile, SLVT tree and gates balanced,        206.7 ps    31.4 ps     T4
+routed
 Cluster, 0.064 um LVT spine, tile pins,    416.7 ps    n/a         C4
 placement estimate
 Cluster, 0.16 um SLVT spine, tile pins,    363.4 ps    n/a         C5
 placement estimate
+Cluster, as C5 on the views of T4          363.9 ps    n/a         C6
 Whole domain, flat, routed                 644.9 ps    118.2 ps    F1 (T2, C4)
 =========================================  ==========  ==========  =============
 

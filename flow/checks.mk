@@ -102,7 +102,7 @@ check-xreset-bad: | $(OWN_BAD)
 # Flat timing
 # ---------------------------------------------------------------
 
-.PHONY: check-flat check-flat-placed check-flat-bad
+.PHONY: check-flat check-flat-flow check-flat-placed check-flat-bad
 
 FLAT_CORNERS := SS FF
 FLAT_MODES   := func shift
@@ -127,6 +127,13 @@ check-flat:
 	$(call flat_sessions,sign-off netlists and extracted parasitics,$(SIGNOFF_CLUSTER)/layout/final.v, \
 	  $(SIGNOFF_CLUSTER)/parasitics/CORNER.spef,$(SIGNOFF_TILE)/layout/final.v, \
 	  $(SIGNOFF_TILE)/parasitics/CORNER.spef,$(OWN_CHECKS)/flat)
+
+# From the flow's own final netlists and extraction, ahead of sign-off
+check-flat-flow:
+	@mkdir -p $(OWN_CHECKS)/flat_flow
+	$(call flat_sessions,flow netlists and extracted parasitics (6_final) ahead of sign-off, \
+	  build/mxu_cluster/6_final.v,build/mxu_cluster/6_final.spef,build/mxu_tile/6_final.v, \
+	  build/mxu_tile/6_final.spef,$(OWN_CHECKS)/flat_flow)
 
 # Before sign-off: each level's latest database with placement parasitics
 FLAT_PLACED := $(OWN_CHECKS)/flat_placed

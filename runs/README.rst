@@ -32,4 +32,8 @@ C4-GR  mxu_cluster  global route    -77.2     -2,501.1   -12.4     291        n/
 C4-R   mxu_cluster  routed, 4 pass  +23.0     0.0        -16.2     n/a        1544   387 x 421 um  ``cluster_route_c3.rst``
 SC1    mxu_cluster  sign-off        +22.4     0.0        -91.4     n/a        39994  387 x 421 um  ``cluster_route_c3.rst``
 F1     both, flat   sign-off views  +3.1      0.0        -86.5     n/a        n/a    n/a           ``cluster_route_c3.rst``
+T3     mxu_tile     global route    +44.9     0.0        +8.0      0          n/a    n/a           ``tile_route_t4.rst``
+T4     mxu_tile     routed          +1.3      0.0        +4.7      0          0      n/a           ``tile_route_t4.rst``
+ST4    mxu_tile     sign-off        +1.3      0.0        +4.7      n/a        0      n/a           ``tile_route_t4.rst``
+ST5    mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``tile_route_t4.rst``
 =====  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -18,15 +18,15 @@ mxu_cluster,wire_length_um,1.05866e+06
 mxu_tile,bench_macs_per_cycle_mxfp4,512
 mxu_tile,bench_macs_per_cycle_mxfp6,341.33
 mxu_tile,bench_macs_per_cycle_mxfp8,256
-mxu_tile,cell_area_um2,4648.91
+mxu_tile,cell_area_um2,4769.53
 mxu_tile,core_area_um2,7096.38
 mxu_tile,die_area_um2,7464.96
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.000973
+mxu_tile,hold_slack_ns,0.004721
 mxu_tile,period_ns,0.943
-mxu_tile,power_mw,7.57773
-mxu_tile,setup_slack_ns,0.001084
-mxu_tile,synth_cells,24156
+mxu_tile,power_mw,8.116
+mxu_tile,setup_slack_ns,0.001314
+mxu_tile,synth_cells,24252
 mxu_tile,timed_endpoints,26336
-mxu_tile,wire_length_um,222226
+mxu_tile,wire_length_um,230967
