@@ -117,7 +117,7 @@ puts $summary
 spine_nets_back $spine_nets
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
-  -congestion_report_file $reports/5_2_congestion_final.rpt
+  -congestion_report_file $reports/5_2_congestion_final.rpt -verbose
 set overflow [overflow_of [utl::teeStringEnd]]
 lappend lines [format "%-16s %d" "final overflow" $overflow]
 set report [open $reports/5_2_grt_summary.txt w]
