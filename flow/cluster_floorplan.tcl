@@ -503,10 +503,13 @@ for {set index 0} {$index < 4} {incr index} {
 # The ring node and reset take the clock corner. The drain sits at the
 # result port in the middle, so that only the 512 chain heads of the bottom
 # tiles run along the strip to it, and not its three banks on their way to
-# the port register. The sequencer sits beside it, near the middle, from
+# the port register. It is spread wider than the other units (its own
+# fill), because 92% of the router's markers in run C4 lay there, around
+# the clock trunk's corner. The sequencer sits beside it, near the middle, from
 # where its commands reach every tile.
 set middle         [expr {$die_width / 2}]
-set drain_half     [snap_up [expr {[dict get $area drain] / ($fill * $south) / 2}] $grid_x]
+set drain_fill     [expr {$::env(DRAIN_UTILIZATION) / 100.0}]
+set drain_half     [snap_up [expr {[dict get $area drain] / ($drain_fill * $south) / 2}] $grid_x]
 set sequencer_wide [snap_up [expr {[dict get $area sequencer] / ($fill * $south)}] $grid_x]
 set ring_right     [snap_up [expr {max($west, [dict get $area ring_reset] / ($fill * $south))}] $grid_x]
 set drain_left     [expr {$middle - $drain_half}]

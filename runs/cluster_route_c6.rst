@@ -1,0 +1,143 @@
+.. ---------------------------------------------------------------
+.. cluster_route_c6.rst : cluster closure runs C5 and C6
+.. ---------------------------------------------------------------
+
+===========================================
+Runs C5 and C6: cluster clock and routing
+===========================================
+
+Both runs take the cluster from synthesis with the closure changes of
+commits ``3d6cfdf`` to ``2d144cf``. C5 read the tile views of T2 and
+served to try the changes through the global route (six threads); C6 reads
+the views of the signed-off tile T4 (eleven threads).
+
+1. Changes and their causes
+===========================
+
+=========================================  ==================================================
+Change                                     Cause, from run C4 or SC1
+=========================================  ==================================================
+SLVT spine, tile drivers, taps, tree       35 to 62 ps a spine cell at SS (C3)
+buffers and clock gates
+Spine wire 0.16 um on M6 and M7            0.064 um is an even multiple of the minimum width,
+                                           rejected by the deck (M6.W.3)
+Rail-to-M7 via stacks at a 0.078 um cut    39,640 V6 spacing markers (SC1)
+pitch
+Routing abstract of the tile, M5 blocked   The global router halved M6 over each tile
+at the top, 10 congestion iterations,      (section 2); 291 overflow let through (C4)
+no overflow allowed
+Tap-tree leaves above 40 ps split          55 clock pins up to 105 ps at TT (SC1)
+Shift-mode hold repair after the tree      91 ps on ``rst_n`` in shift (SC1)
+Hold margin 10 ps, slew margin 20%         17.7 ps of hold missed on the extracted wires
+                                           (SC1)
+Spine cells held through repair            Repair resized them, and the incremental route of
+                                           their wide nets stopped on GRT-0228 (C5)
+Spine nets timed on their own wire at      The global-route estimate gave the tile clock pins
+global route                               450 to 461 ps at SS (section 3)
+=========================================  ==================================================
+
+2. Global-route capacity over the tiles
+=======================================
+
+With every signal net but one removed, the global router counted 4 free
+M6 tracks in each gcell over a tile and 9 in the channels. It halves the
+capacity of a transition layer over any macro obstruction of the layer
+below that covers two gcells or more, and M6 is one, because the M6
+landing of VIA67 (0.054 um) exceeds 80% of its 0.064 um pitch. The tile's
+abstract obstructs M5 whole. Without that obstruction, or with the same
+area blocked at the top level, the gcells read 9 free, which matches the
+detailed router's tracks between the 0.288 um straps. Ten congestion
+iterations alone also reached zero overflow on the C4 database, but with
+4.6% more wire and three times the route time, because the halved count
+stayed. The flow therefore reads a routing abstract with M5 kept only at
+the tile's north and south edges and around its clock pin, and blocks M5
+over the rest of each tile at the top (``flow/cluster_views.tcl``,
+``flow/cluster_floorplan.tcl``). The delivered abstract is unchanged.
+
+On that floorplan the global route of C5 ended with no overflow after
+four congestion iterations, 1,129,238 um of wire.
+
+3. The spine at global route
+============================
+
+Repair at global route stopped twice in C5 with a wrapped edge count
+(GRT-0228, usage 65535) beside the spine's north arm. With the spine's
+cells held (``set_dont_touch``) the same repair finished. The global-route
+estimate also mistimes the spine: the tile clock pins read as follows on
+the C5 database at SS.
+
+=============================================  ===================
+Estimate                                       Tile clock pins
+=============================================  ===================
+Placement, kit's M6 and M7 clock wire          355.1 to 363.4 ps
+Placement, the spine's own wire (0.16 um)      302.2 to 310.8 ps
+Global route, spine with its 0.16 um rule      450.1 to 460.9 ps
+Global route, spine rule removed               403.4 to 413.7 ps
+Global route, spine nets annotated             263.4 to 268.3 ps
+=============================================  ===================
+
+The route stage therefore keeps the spine nets out of the first global
+route and the repair (special nets), gives each a pi model and an Elmore
+delay per load from the 0.16 um wire (``flow/cluster_spine_rc.tcl``),
+and routes globally once more with the spine in it for the detailed
+router's guides. The annotation takes the pins' half perimeter as the
+wire, so it reads earlier than the placement estimate; the extracted
+layout decides which is nearer.
+
+4. Run C6
+=========
+
+C6 reads the views of T4. The clock-tree stage gives the figures below,
+on placement parasitics at SS (kit clock wire, tap targets corrected for
+the spine's wire).
+
+=====================================  ==========  ==========
+Figure                                 C4          C6
+=====================================  ==========  ==========
+Latest tile clock pin                  416.7 ps    363.9 ps
+Latest top register                    636.5 ps    555.7 ps
+Tile flip-flops' mean                  566.2 ps    479.8 ps
+Register group means apart             8.9 ps      27.0 ps
+Setup after repair                     +4.4 ps     +3.5 ps
+Hold after repair at FF                +4.1 ps     -10.1 ps
+Shift-mode hold at FF, after repair    n/a         +10.1 ps
+Clock leaves split                     n/a         11
+Standard cells without taps            37,967      38,644
+=====================================  ==========  ==========
+
+The route stage read setup -35.0 ps and hold -11.8 ps at FF on the
+global routes with no overflow, and +0.1 ps and -1.0 ps after repair
+(1,046 hold endpoints at first). It then stopped at the judgement: the
+final global route, with the spine back in it, was run without
+``-verbose``, so its congestion table was not printed and the overflow
+read -1. Commit ``2d144cf`` prints it. Rather than repeat the stage, the
+final global route and the detailed route were run from the stage's
+saved database by a resume script outside the flow
+(``build/dev/c6_resume.tcl``, the stage's own commands from the final
+route on); that route gave no overflow.
+
+For the limits of the timing judgement this run was started with
+``CLUSTER_GRT_SETUP_LIMIT=-100`` on the command line, because C5 had read
+-84.2 ps on the scan chain ends to ``scan_out[114..117]`` on the global
+routes, and C4's same paths, at -77.2 ps on its global routes, came out
++22.4 ps at sign-off. The repair met them (+0.1 ps), so the flow's own
+limit of -47 ps would have passed too. The detailed router ran without a
+pass limit (``CLUSTER_DRT_END_ITER=`` on the command line).
+
+5. Flat timing of T4 in C4
+==========================
+
+Before C6 was routed, ``make check-flat-flow`` timed the routed tile of T4
+in the routed cluster of C4 at SS (func). This pairs a tile with a
+cluster balanced to another tile's views, so it is no sign-off figure:
+
+::
+
+    PASS  worst setup slack 3.2 ps (TNS 0.0 ps)
+    FAIL  worst hold slack -29.0 ps
+    FAIL  clock insertion from clk to 112521 flip-flops at most 612.4 ps (g_wgt[2].u_wgt_ingress.wgt_data[113]_reg/CLK), limit 595
+    PASS  skew across the clk domain 91.3 ps (earliest 521.1 ps at u_tile_r0_c2/u_scale_accumulate.bank_q[45]_reg/CLK), limit 100
+
+With the tile's tree 52 ps faster, the latest flip-flop is now a top
+register of the north margin, whose tap C4 had delayed to the old tile's
+mean.
