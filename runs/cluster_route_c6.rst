@@ -124,6 +124,22 @@ routes, and C4's same paths, at -77.2 ps on its global routes, came out
 limit of -47 ps would have passed too. The detailed router ran without a
 pass limit (``CLUSTER_DRT_END_ITER=`` on the command line).
 
+The detailed route did not converge in time. Its markers after each pass
+were as follows, nine passes in 55 minutes on eleven threads.
+
+====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Pass  0       1       2       3       4       5       6       7       8
+====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+C6    19,907  7,265   6,283   2,671   2,111   1,875   1,660   1,472   1,403
+====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+After the fourth pass most markers were shorts and spacing on M2 and M3
+and end-of-line keep-outs on M2 and M4. The rate fell from 21% to 5% a
+pass, so the run was stopped and its cores given to C7. C4's report
+(1,544 markers) had put 92% of them in the south strip between x = 180
+and 240 um, y = 0 and 40 um: the result drain's region, at 45% fill,
+with the clock trunk's corner buffer in it.
+
 5. Flat timing of T4 in C4
 ==========================
 
