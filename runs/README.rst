@@ -36,4 +36,10 @@ T3     mxu_tile     global route    +44.9     0.0        +8.0      0          n/
 T4     mxu_tile     routed          +1.3      0.0        +4.7      0          0      n/a           ``tile_route_t4.rst``
 ST4    mxu_tile     sign-off        +1.3      0.0        +4.7      n/a        0      n/a           ``tile_route_t4.rst``
 ST5    mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``tile_route_t4.rst``
+C5     mxu_cluster  clock tree      +7.9      0.0        +9.6      n/a        n/a    387 x 421 um  ``cluster_route_c6.rst``
+C6     mxu_cluster  clock tree      +3.5      0.0        -10.1     n/a        n/a    387 x 421 um  ``cluster_route_c6.rst``
+C6-GR  mxu_cluster  global route    +0.1      0.0        -1.0      0          n/a    387 x 421 um  ``cluster_route_c6.rst``
+C6-R   mxu_cluster  route stopped   n/a       n/a        n/a       n/a        1403   387 x 421 um  ``cluster_route_c6.rst``
+C7     mxu_cluster  clock tree      +14.1     0.0        -14.5     n/a        n/a    387 x 421 um  ``cluster_route_c6.rst``
+C7-GR  mxu_cluster  global route    +0.3      0.0        +1.4      0          n/a    387 x 421 um  ``cluster_route_c6.rst``
 =====  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

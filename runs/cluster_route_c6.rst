@@ -140,7 +140,35 @@ pass, so the run was stopped and its cores given to C7. C4's report
 and 240 um, y = 0 and 40 um: the result drain's region, at 45% fill,
 with the clock trunk's corner buffer in it.
 
-5. Flat timing of T4 in C4
+5. Run C7
+=========
+
+C7 repeats C6 with the result drain's region at 30% fill instead of 45%,
+108 um wide where it was 72 um, in the same 25.92 um strip. The outline,
+the other regions and every other setting are those of C6, on fourteen
+threads for the route stage.
+
+=====================================  ==========  ==========
+Figure                                 C6          C7
+=====================================  ==========  ==========
+Latest tile clock pin (placement)      363.9 ps    363.9 ps
+Latest top register (placement)        555.7 ps    557.4 ps
+Setup after repair, clock tree         +3.5 ps     +14.1 ps
+Hold after repair at FF, clock tree    -10.1 ps    -14.5 ps
+Shift-mode hold at FF, after repair    +10.1 ps    +10.2 ps
+Setup, global route                    -35.0 ps    -35.2 ps
+Hold at FF, global route               -11.8 ps    -10.1 ps
+Setup after repair, global route       +0.1 ps     +0.3 ps
+Hold at FF after repair, global route  -1.0 ps     +1.4 ps
+Overflow, repair and final route       0, n/a      0, 0
+Standard cells without taps            38,644      38,836
+=====================================  ==========  ==========
+
+Hold repair on the global routes took most of the stage (1,451 endpoints
+in C7, about 25 minutes), since it works to the 10 ps margin endpoint by
+endpoint. Picture at global route: ``img/cluster_grt_c7.png``.
+
+6. Flat timing of T4 in C4
 ==========================
 
 Before C6 was routed, ``make check-flat-flow`` timed the routed tile of T4
