@@ -168,6 +168,24 @@ Hold repair on the global routes took most of the stage (1,451 endpoints
 in C7, about 25 minutes), since it works to the 10 ps margin endpoint by
 endpoint. Picture at global route: ``img/cluster_grt_c7.png``.
 
+The detailed route, without a pass limit on fourteen threads, converged
+faster than C6's: half the markers after four passes, and below C6's
+last count after its sixth. The table gives the markers after each pass.
+
+====  ======  ======  ======  ======  ======  ======  ======  ======
+Pass  0       1       2       3       4       5       6       7
+====  ======  ======  ======  ======  ======  ======  ======  ======
+C6    19,907  7,265   6,283   2,671   2,111   1,875   1,660   1,472
+C7    18,910  6,084   4,921   1,813   1,342   1,045   951     754
+====  ======  ======  ======  ======  ======  ======  ======  ======
+
+Passes 8 to 12 left 698, 590, 486, 421, 403 markers; the run had finished 13 passes when this record was written.
+After its eighth pass the markers were shorts (170 on M3, 85 on M2),
+spacing (120 on M3) and end-of-line keep-outs (86 on M4, 54 on M2). The
+run was still routing when this record was written and ended with the
+session, so C7 has no routed database, no sign-off run and no flat
+timing.
+
 6. Flat timing of T4 in C4
 ==========================
 
