@@ -282,7 +282,7 @@ check-handshake-bad: $(OWN_BAD)/handshake.tcl
 
 # Runs whose databases the views come from, named in each SDC's head
 HANDOFF_RUN_TILE    ?= T4
-HANDOFF_RUN_CLUSTER ?= C4
+HANDOFF_RUN_CLUSTER ?= C10
 
 # Stand-alone SDC of each level, mode and corner beside the views, each
 # timed against the project's own constraints

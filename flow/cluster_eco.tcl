@@ -141,6 +141,113 @@ global_route -start_incremental
 # Repair
 # ---------------------------------------------------------------
 
+# An input port that both modes hold constant (test_mode) gets no buffer
+# from buffer_ports at the tree stage, and its held net then drove all 36
+# of its loads across the cluster: 4.4 ns of slew at SS in C10's final
+# report, and up to 1.06 ns on the nets behind them. Each such port gets
+# a buffer beside its pin in the function pass, and the buffer a tree of
+# repeaters to its loads. repair_design reads no wire on a net that the
+# ECO has not routed yet: left to it, the buffer alone drove the loads
+# at 7.5 ns (run C10-E2).
+
+# A new buffer at (x, y) in DBU with its input on net; returns the buffer
+proc eco_repeater {net x y} {
+  set block [ord::get_db_block]
+  set name eco_rep_[incr ::eco_repeaters]
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  if {$net ne "NULL"} {
+    [$inst findITerm A] connect $net
+  }
+  [$inst findITerm Y] connect $out
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Connects item {iterm x y} to net, driven from (x, y), with repeaters
+# at most ECO_REPEATER_HOP um apart on the way
+proc eco_chain {net x y item} {
+  lassign $item iterm ix iy
+  set hop [ord::microns_to_dbu $::env(ECO_REPEATER_HOP)]
+  set steps [expr {int(ceil(double(abs($ix - $x) + abs($iy - $y)) / $hop))}]
+  for {set i 1} {$i < $steps} {incr i} {
+    set rx [expr {$x + ($ix - $x) * $i / $steps}]
+    set ry [expr {$y + ($iy - $y) * $i / $steps}]
+    set net [[[eco_repeater $net $rx $ry] findITerm Y] getNet]
+  }
+  $iterm connect $net
+}
+
+# Drives items {iterm x y} by a buffer tree that halves them along the
+# longer side of their box until a group spans at most ECO_REPEATER_SPAN
+# um; returns the tree's input as an item
+proc eco_tree {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  set span [ord::microns_to_dbu $::env(ECO_REPEATER_SPAN)]
+  set buffer [eco_repeater NULL $cx $cy]
+  set out [[$buffer findITerm Y] getNet]
+  if {($width <= $span && $height <= $span) || [llength $items] == 1} {
+    foreach item $items {
+      [lindex $item 0] connect $out
+    }
+  } else {
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      eco_chain $out $cx $cy [eco_tree $part]
+    }
+  }
+  return [list [$buffer findITerm A] $cx $cy]
+}
+
+set ::eco_repeaters 0
+if {$pass eq "func"} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+        || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $net setDoNotTouch 0
+    insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 1000}]]] \
+      -buffer_name port_buffer_[$bterm getName]
+    # The port's net now ends at the buffer's input, whatever names the
+    # command gave the buffer and the nets; it is held again, and the
+    # buffer's output net is free
+    set port_net [$bterm getNet]
+    set buffer [[lindex [$port_net getITerms] 0] getInst]
+    set out [[$buffer findITerm Y] getNet]
+    $out setDoNotTouch 0
+    $port_net setDoNotTouch 1
+    set items {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $buffer} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach item $items {
+      [lindex $item 0] disconnect
+    }
+    set before_tree $::eco_repeaters
+    lassign [$buffer getLocation] bx by
+    eco_chain $out $bx $by [eco_tree $items]
+    lappend lines [format "port %s: buffer and %d repeaters put in ahead of its %d loads" [$bterm getName] \
+      [expr {$::eco_repeaters - $before_tree}] [llength $items]]
+  }
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
 if {[worst_slack -max -corner ss] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
@@ -151,6 +258,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   puts "hold repair stopped: $message"
 }
 set_dont_use $::env(HOLD_CELLS)
+# Hold cells on input paths cost setup there: C10's final report read
+# -2.9 ps on m_res_tready behind a hold cell. Setup is repaired once
+# more by sizing, with the margin of the tree stage.
+if {[worst_slack -max -corner ss] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
+}
+lappend lines [timing_line "repaired"]
 
 # Only new and resized cells move in legalization, each with a site clear
 # on both sides (DRT-1231 beside routed flip-flops in the tile's ECO)

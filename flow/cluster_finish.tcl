@@ -20,6 +20,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ---------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
+
+# The ECO stage holds the spine's cells with dont_touch, which
+# global_connect skips: C10's first finish left the supply pins of the
+# three tap delay cells open (FLW-0002). No stage after this one edits
+# cells, so the hold is released here.
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr held
+  }
+}
+puts "released dont_touch on $held cells"
 global_connect
 check_placement -verbose
 check_supply_pins

@@ -49,4 +49,9 @@ C9      mxu_cluster  placement fail  n/a       n/a        n/a       n/a        n
 C10     mxu_cluster  clock tree      +3.7      0.0        -21.6     n/a        n/a    387 x 421 um  ``cluster_route_c6.rst``
 C10-GR  mxu_cluster  global route    -41.7     -41.7      -9.1      0          n/a    387 x 421 um  ``cluster_route_c6.rst``
 C10-R   mxu_cluster  route           n/a       n/a        n/a       n/a        0      387 x 421 um  ``cluster_route_c6.rst``
+ST6     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_signoff_sc2.rst``
+C10-E   mxu_cluster  ECO, finish     -2.9      -3.5       +4.8      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
+SC2     mxu_cluster  sign-off        -3.1      -4.0       +4.8      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
+F2-f    both, flat   flow netlists   -16.2     -48.9      +4.7      n/a        n/a    n/a           ``cluster_signoff_sc2.rst``
+C10-E2  mxu_cluster  ECO, finish     -2.8      -3.4       +5.1      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
 ======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

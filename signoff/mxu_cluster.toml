@@ -11,10 +11,16 @@ synth = "build/mxu_cluster/1_synth.v"
 odb   = "build/mxu_cluster/6_final.odb"
 gds   = "build/mxu_cluster/6_final.gds"
 
-# Hardened tile, placed sixteen times
+# Hardened tile, placed sixteen times. The cluster is laid out with the
+# tile's routing abstract, whose M5 obstructions are the exact shapes near
+# the tile's north and south edges and its clock pin; the cluster's
+# floorplan blocks M5 over the rest of each tile at the top level
+# (flow/cluster_views.tcl). Run SC2 compared the full abstract and found
+# the M5 obstructions differ from the layout's, so the routing abstract is
+# named here. The full abstract is the hand-off view.
 [[macro]]
 name = "mxu_tile"
-lef  = "build/mxu_tile/views/mxu_tile.lef"
+lef  = "build/mxu_tile/views/mxu_tile_route.lef"
 gds  = "build/mxu_tile/6_final.gds"
 lib  = { slow = "build/mxu_tile/views/mxu_tile_ss.lib", typical = "build/mxu_tile/views/mxu_tile_tt.lib", fast = "build/mxu_tile/views/mxu_tile_ff.lib" }
 
