@@ -496,8 +496,19 @@ placement estimate
 Cluster, 0.16 um SLVT spine, tile pins,    363.4 ps    n/a         C5
 placement estimate
 Cluster, as C5 on the views of T4          363.9 ps    n/a         C6
+Cluster, drain region with gaps, tile      363.9 ps    n/a         C10
+pins, placement estimate
+Cluster, top registers after the tree,     556.6 ps    n/a         C10
+tap delays, placement estimate
 Whole domain, flat, routed                 644.9 ps    118.2 ps    F1 (T2, C4)
+Whole domain, flat, routed, final          546.5 ps    87.0 ps     F2-f (T4,
+netlists with the flow's extraction                                C10)
 =========================================  ==========  ==========  =============
+
+In F2-f the latest flip-flop is a top register of the weight ingress
+(``g_wgt[3].u_wgt_ingress.wgt_data[90]_reg``), the earliest a register
+of the result drain (``u_result_drain.m_res_tdata[98]_reg``, 459.5 ps);
+at FF the figures are 408.5 ps and 74.7 ps.
 
 10 Power grid
 =============

@@ -145,10 +145,12 @@ global_route -start_incremental
 # from buffer_ports at the tree stage, and its held net then drove all 36
 # of its loads across the cluster: 4.4 ns of slew at SS in C10's final
 # report, and up to 1.06 ns on the nets behind them. Each such port gets
-# a buffer beside its pin in the function pass, and the buffer a tree of
+# a buffer beside its pin in the function pass, and the buffer a chain of
 # repeaters to its loads. repair_design reads no wire on a net that the
 # ECO has not routed yet: left to it, the buffer alone drove the loads
-# at 7.5 ns (run C10-E2).
+# at 7.5 ns (run C10-E2). A tree of repeaters at the loads' centres (run
+# C10-E3) put cells in the tile channels, and the ECO's router then
+# stayed at 370 markers for fifty passes.
 
 # A new buffer at (x, y) in DBU with its input on net; returns the buffer
 proc eco_repeater {net x y} {
@@ -166,46 +168,58 @@ proc eco_repeater {net x y} {
   return $inst
 }
 
-# Connects item {iterm x y} to net, driven from (x, y), with repeaters
-# at most ECO_REPEATER_HOP um apart on the way
-proc eco_chain {net x y item} {
-  lassign $item iterm ix iy
+# Connects items {iterm x y} to net, driven from (x, y), by a chain of
+# repeaters along ECO_REPEATER_PATH (x y pairs in um: the south strip,
+# the west margin and the north margin, clear of the tiles and their
+# channels), at most ECO_REPEATER_HOP um apart; each load hangs on the
+# nearest repeater, and the chain ends at the one farthest out that
+# serves a load
+proc eco_bus {net x y items} {
+  set path [lmap value $::env(ECO_REPEATER_PATH) {ord::microns_to_dbu $value}]
   set hop [ord::microns_to_dbu $::env(ECO_REPEATER_HOP)]
-  set steps [expr {int(ceil(double(abs($ix - $x) + abs($iy - $y)) / $hop))}]
-  for {set i 1} {$i < $steps} {incr i} {
-    set rx [expr {$x + ($ix - $x) * $i / $steps}]
-    set ry [expr {$y + ($iy - $y) * $i / $steps}]
-    set net [[[eco_repeater $net $rx $ry] findITerm Y] getNet]
-  }
-  $iterm connect $net
-}
-
-# Drives items {iterm x y} by a buffer tree that halves them along the
-# longer side of their box until a group spans at most ECO_REPEATER_SPAN
-# um; returns the tree's input as an item
-proc eco_tree {items} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-  set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-  set span [ord::microns_to_dbu $::env(ECO_REPEATER_SPAN)]
-  set buffer [eco_repeater NULL $cx $cy]
-  set out [[$buffer findITerm Y] getNet]
-  if {($width <= $span && $height <= $span) || [llength $items] == 1} {
-    foreach item $items {
-      [lindex $item 0] connect $out
+  set sites [list [list $x $y]]
+  set carried 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} {
+      break
     }
-  } else {
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-      eco_chain $out $cx $cy [eco_tree $part]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at [expr {$hop - $carried}]
+    while {$at <= $length} {
+      lappend sites [list [expr {$x0 + ($x1 - $x0) * $at / $length}] [expr {$y0 + ($y1 - $y0) * $at / $length}]]
+      set at [expr {$at + $hop}]
+    }
+    set carried [expr {$length - ($at - $hop)}]
+  }
+  set served [dict create]
+  set last 0
+  foreach item $items {
+    lassign $item iterm ix iy
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach site $sites {
+      lassign $site sx sy
+      set distance [expr {abs($ix - $sx) + abs($iy - $sy)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict lappend served $best $iterm
+    set last [expr {max($last, $best)}]
+  }
+  set nets [list $net]
+  for {set index 1} {$index <= $last} {incr index} {
+    lassign [lindex $sites $index] sx sy
+    lappend nets [[[eco_repeater [lindex $nets end] $sx $sy] findITerm Y] getNet]
+  }
+  dict for {index iterms} $served {
+    foreach iterm $iterms {
+      $iterm connect [lindex $nets $index]
     }
   }
-  return [list [$buffer findITerm A] $cx $cy]
 }
 
 set ::eco_repeaters 0
@@ -242,7 +256,7 @@ if {$pass eq "func"} {
     }
     set before_tree $::eco_repeaters
     lassign [$buffer getLocation] bx by
-    eco_chain $out $bx $by [eco_tree $items]
+    eco_bus $out $bx $by $items
     lappend lines [format "port %s: buffer and %d repeaters put in ahead of its %d loads" [$bterm getName] \
       [expr {$::eco_repeaters - $before_tree}] [llength $items]]
   }

@@ -129,8 +129,8 @@ cells once more for setup (no buffers, no buffer removal), against the
 hold cell's setup cost at ``m_res_tready``. Section 5 gives the two ECO
 runs made on C10's route with these changes.
 
-5. ECO runs C10-E2 and C10-E3
-=============================
+5. ECO runs C10-E2, C10-E3 and C10-E4
+=====================================
 
 Both start from C10's routed database (``5_3_route.odb``) and run the
 whole ECO stage again, function pass then shift pass.
@@ -153,4 +153,17 @@ join gets a BUFx4 at its centre, and every hop longer than 80 um gets
 repeaters on the way. On C10's route with placement parasitics this put
 in the buffer and 44 repeaters ahead of the 36 loads, with at most
 104 ps of slew at SS at any of them. The sizing pass after hold repair
-now keeps a 30 ps setup margin. E3_RESULTS
+now keeps a 30 ps setup margin. The function pass's detailed route did
+not converge: 4,796, 456, 5,385, 867, 730, 398, 380 markers, then 370
+to 371 for more than fifty passes (132 shorts on M3 and 42 on M2 among
+them, ``logs/5_4_eco_func.log``), and it was stopped. The tree's joins
+and hops stood at the centres of the loads' boxes, over the tile array,
+so the legalizer put those repeaters into the tile channels, whose
+tracks the route already fills.
+
+C10-E4 keeps the repeaters out of the array: they stand at most 80 um
+apart along a path through the south strip, up the west margin and along
+the north margin, where ``test_mode``'s loads lie, and each load hangs on
+the nearest. On C10's route with placement parasitics this put in the
+buffer and 13 repeaters, with at most 120 ps of slew at SS at any load.
+E4_RESULTS
