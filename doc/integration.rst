@@ -87,15 +87,15 @@ flip-flops hang on taps delayed to the tiles' mean arrival
 Figure                                             SS (ps)      FF (ps)      Run
 =================================================  ===========  ===========  =========
 ``clk``, mean arrival at the top's flip-flops      571.4 [c]    388.6 [c]    SC1
-``clk``, latest flip-flop of the domain, tiles in  644.9 [c]    454.3 [c]    F1
-``clk``, skew across the domain, tiles in          118.2 [c]    94.1 [c]     F1
+``clk``, latest flip-flop of the domain, tiles in  546.5 [c]    408.5 [c]    F2-f
+``clk``, skew across the domain, tiles in          87.0 [c]     74.7 [c]     F2-f
 ``ring_clk``, mean arrival at the ring's           82.7 [c]     50.1 [c]     SC1
 flip-flops
 =================================================  ===========  ===========  =========
 
 The mean arrivals are read with the derates. The latest flip-flop and
 the skew are read without them, as the specification (section 9) reads
-its limits of 595 ps and 100 ps, which F1 misses.
+its limits of 595 ps and 100 ps, which F2-f meets (F1 missed both).
 
 The port budgets of section 4 count from the mean arrival, so the
 partition that drives the activation and weight streams and takes the
@@ -454,27 +454,26 @@ netlists.
 =========================
 
 The items below stand open, each with its run. All but the last two are
-among the project's pending sign-off items, which the closure runs now
-under way address.
+among the project's pending sign-off items. The tile is signed off
+(ST5, and ST6 on the same flow rebuilt); the cluster's last full sign-off
+run is SC2, which passes DRC, LVS, the clock checks and hold in both
+modes.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Cluster routing, DRC and LVS                1,451 router markers and 119 shorts in the
-                                            stream left by the router's pass limit,
-                                            and deck errors on the double-width clock
-                                            spine (SC1 [c])
-Cluster hold                                -17.7 ps at FF behind ``s_wgt3_tvalid``,
-                                            -91.4 ps in shift on ``rst_n`` (SC1 [c])
-Clock-pin slew of the top's flip-flops      55 pins up to 105 ps at TT against 60 ps
-                                            (SC1 [c])
-Cluster data slew                           162 pins above 320 ps at SS, at the router
-                                            markers (SC1 [c])
-Clock insertion and skew of the domain      644.9 ps and 118.2 ps at SS against 595
-                                            and 100 ps (F1 [c])
-Tile slews                                  74 data pins up to 382 ps and 12 clock
-                                            pins at 78.7 ps (ST3 [c])
-Tile sign-off on the frozen RTL             ST3 predates commit ``20083e9``
+Cluster setup                               -3.1 ps at SS on two endpoints behind
+                                            ``m_res_tready`` (SC2 [c])
+Cluster data slew                           107 pins above 320 ps at SS, all behind
+                                            the unbuffered ``test_mode`` port
+                                            (SC2 [c])
+Cluster routing check                       two spacing breaks beside the tile
+                                            driver net ``clock_tile_r0_c1_net``
+                                            (SC2 [c])
+Clock insertion and skew of the domain      met on the flow's final netlists: 546.5 ps
+                                            and 87.0 ps at SS against 595 and 100 ps
+                                            (F2-f [c]); not yet read on the sign-off
+                                            netlists of a signed-off cluster
 Scan ports of the tile views                section 10 (hand-off check [c])
 Abutment, chip-level spacing and bumps      not analysed
 ==========================================  ==========================================

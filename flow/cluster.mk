@@ -183,6 +183,12 @@ CLUSTER_ECO_PORT_BUFFER   := BUFx4_ASAP7_75t_L
 CLUSTER_ECO_REPEATER_PATH := 380 13 5 13 5 412 370 412
 CLUSTER_ECO_REPEATER_HOP  := 80
 
+# Finish: setup misses left on the extracted wires are mended by SLVT
+# twins of their LVT cells up to this slack, each cell keeping the hold
+# slack given on its pins (C10-E4: five cells took -4.6 ps to +18.7 ps)
+CLUSTER_FINISH_SETUP_TARGET := 2
+CLUSTER_FINISH_HOLD_KEEP    := 10
+
 # Finish and stream
 CLUSTER_FILL_CELLS        := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 TILE_GDS                  := $(TILE_DIR)/6_final.gds
@@ -219,7 +225,8 @@ CLUSTER_LAYOUT_ENV = $(CLUSTER_ENV) CLOCK_MIN_LAYER=$(CLUSTER_CLOCK_MIN_LAYER) \
   ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) \
   ECO_PORT_BUFFER=$(CLUSTER_ECO_PORT_BUFFER) ECO_REPEATER_PATH="$(CLUSTER_ECO_REPEATER_PATH)" \
   ECO_REPEATER_HOP=$(CLUSTER_ECO_REPEATER_HOP) \
-  FILL_CELLS="$(CLUSTER_FILL_CELLS)"
+  FILL_CELLS="$(CLUSTER_FILL_CELLS)" FINISH_SETUP_TARGET=$(CLUSTER_FINISH_SETUP_TARGET) \
+  FINISH_HOLD_KEEP=$(CLUSTER_FINISH_HOLD_KEEP)
 
 # Sign-off times every corner, so the tile also gets a typical view
 TILE_LIBS_TT := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
@@ -262,7 +269,7 @@ CLUSTER_ECO_VARS    := CLUSTER_PAD_REGIONS CLUSTER_PAD_SITES CLUSTER_DONT_USE CL
                        CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS CLUSTER_SLEW_MARGIN CLUSTER_ECO_HOLD_MARGIN \
                        CLUSTER_ECO_SETUP_MARGIN CLUSTER_ECO_PORT_BUFFER \
                        CLUSTER_ECO_REPEATER_PATH CLUSTER_ECO_REPEATER_HOP RCX_RULES
-CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES
+CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES CLUSTER_FINISH_SETUP_TARGET CLUSTER_FINISH_HOLD_KEEP
 
 $(CLUSTER_STAMPS)/views.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_views.tcl $(TILE_SDC) constraints/mxu_tile.common.sdc constraints/mxu_tile.scan.sdc,TILE_SOURCE ROUTE_LEF_BAND ROUTE_LEF_WINDOW $(KIT_VARS))
@@ -335,7 +342,7 @@ $(CLUSTER_STAMPS)/eco.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ECO_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_finish.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_finish.tcl flow/cluster_final_timing.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/gds.hash: FORCE
 	$(call stamp,flow/gds.py $(TILE_LEF),TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH TILE_GDS)
@@ -380,6 +387,7 @@ $(CLUSTER_DIR)/5_4_eco.odb: $(CLUSTER_DIR)/5_3_route.odb $(CLUSTER_STAMPS)/eco.h
 cluster-finish: $(CLUSTER_DIR)/6_final.odb
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_4_eco.odb $(CLUSTER_STAMPS)/finish.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_finish.tcl,$(CLUSTER_LOGS),6_final)
+	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_final_timing.tcl,$(CLUSTER_LOGS),6_final_timing)
 
 # Hand-off views of the cluster: abstract, and a timing view of each
 # corner from a session of its own

@@ -95,42 +95,5 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/6_final.spef
 }
 
-# The mean clock arrival of the port budgets is measured on the extracted
-# wires, so the constraints are read after the parasitics
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-
-# ---------------------------------------------------------------
-# Reports
-# ---------------------------------------------------------------
-
-set paths $reports/6_final_setup.txt
-report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $paths
-set paths $reports/6_final_hold.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $paths
-report_clock_latency -include_internal_latency > $reports/6_final_clock.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_checks.txt
-
-set lines {}
-foreach corner {ss ff} {
-  lappend lines \
-    [format "%-34s %10.1f ps" "setup WNS at [string toupper $corner]" [worst_slack -max -corner $corner]] \
-    [format "%-34s %10.1f ps" "setup TNS at [string toupper $corner]" [total_negative_slack -max -corner $corner]] \
-    [format "%-34s %10.1f ps" "hold WNS at [string toupper $corner]" [worst_slack -min -corner $corner]]
-}
-set counts [cell_counts]
-lappend lines [format "%-34s %10d" "SLVT cells" [dict get $counts SLVT]]
-set summary [join $lines \n]
-set report [open $reports/6_final_summary.txt w]
-puts $report $summary
-close $report
-puts $summary
-report_design_area
-
-save_image -width 1600 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  $reports/6_final.png
+# Constraints, the last setup repair and the reports follow in
+# cluster_final_timing.tcl, in a session of its own

@@ -166,4 +166,35 @@ apart along a path through the south strip, up the west margin and along
 the north margin, where ``test_mode``'s loads lie, and each load hangs on
 the nearest. On C10's route with placement parasitics this put in the
 buffer and 13 repeaters, with at most 120 ps of slew at SS at any load.
-E4_RESULTS
+
+E4's function pass routed 2,633 nets again and its detailed route ended
+with no marker after seven passes (4,422, 454, 322, 24, 10, 10, 0). On
+the extracted wires the shift pass then read no slew miss (E2: 118) and
+hold -12.0 ps at FF in shift, which it repaired with 4 cells (+5.4 ps on
+its estimate), again with no marker. The final report read setup
+-4.6 ps at SS on the same ``m_res_tready`` path, hold +5.1 ps at FF and
+no slew, capacitance or fanout miss. The ECO's own estimate had read
++30.8 ps after its sizing pass: the path runs through cells that the
+ECO did not touch, and the estimate and the extracted route disagree by
+35 ps there, so a margin in the ECO cannot be relied on.
+
+6. Setup by threshold voltage at finish
+=======================================
+
+The last setup misses are mended on the final extracted wires, in a
+session of its own after the finish stage (``cluster_final_timing.tcl``),
+by swapping the LVT cells of the failing paths to their SLVT twins. The
+twins have the same outline and pins, so no wire moves and the
+extraction stands; a cell is swapped only while every pin of it keeps
+10 ps of hold slack, and hold cells, flip-flops and clock gates are left
+alone. The database, DEF and netlist are written again from that
+session, which runs no extraction of its own (the ECO stage found that
+an extraction drops the router's patches from a database written after
+it).
+
+On E4 it swapped five cells, all on the ``m_res_tready`` paths of the
+result drain: setup went from -4.6 ps to +18.7 ps at SS (TNS 0), hold
+stayed at +5.1 ps at FF, and the SLVT count went from 8,605 to 8,610
+(fill included). Sign-off run SC3 reads this database.
+
+SC3_RESULTS

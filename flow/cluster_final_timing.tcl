@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------
+# cluster_final_timing.tcl : last setup repair and final reports
+# ---------------------------------------------------------------
+
+# Reads the finished cluster and its extracted wires. Setup misses left
+# there are mended by threshold voltage alone, which moves no wire; the
+# database, DEF and netlist are written again only if a cell changed.
+# This runs apart from cluster_finish.tcl, whose extraction would drop
+# the router's patches from a database written after it.
+
+source flow/load.tcl
+
+read_corners {ss ff}
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+source $::env(RC_TCL)
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# The mean clock arrival of the port budgets is measured on the extracted
+# wires, so the constraints are read after the parasitics
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# ---------------------------------------------------------------
+# Setup by threshold voltage
+# ---------------------------------------------------------------
+
+# Setup misses left on the extracted wires are mended by swapping the
+# LVT cells of the failing paths to their SLVT twins, which have the same
+# outline and pins, so that the routing stands as it is. A cell is
+# swapped only while each of its pins keeps FINISH_HOLD_KEEP ps of hold
+# slack; hold cells, flip-flops and clock gates are left as they are.
+proc vt_swap_setup {target keep} {
+  set swapped 0
+  for {set round 0} {$round < 20 && [worst_slack -max -corner ss] < $target} {incr round} {
+    # Candidates are collected first: a swap invalidates the paths found
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 50 \
+                    -endpoint_path_count 1 -slack_max $target] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        dict set candidates [get_full_name $cell] $cell
+      }
+    }
+    set changed 0
+    dict for {name cell} $candidates {
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+          || [regexp {^(HB|DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$twin eq ""} {
+        continue
+      }
+      set safe 1
+      foreach cell_pin [get_pins -of_objects $cell] {
+        set slack [get_property $cell_pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $keep} {
+          set safe 0
+        }
+      }
+      if {$safe} {
+        replace_cell $cell [lindex $twin 0]
+        incr changed
+        incr swapped
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+set before [list [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+set swapped_cells [vt_swap_setup $::env(FINISH_SETUP_TARGET) $::env(FINISH_HOLD_KEEP)]
+puts [format "%d cells swapped to SLVT: setup WNS %.1f -> %.1f ps at SS, hold WNS %.1f -> %.1f ps at FF" \
+  $swapped_cells [lindex $before 0] [worst_slack -max -corner ss] [lindex $before 1] [worst_slack -min -corner ff]]
+if {$swapped_cells > 0} {
+  write_db $build/6_final.odb
+  write_def $build/6_final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build/6_final.v
+}
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+
+set paths $reports/6_final_setup.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $paths
+set paths $reports/6_final_hold.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $paths
+report_clock_latency -include_internal_latency > $reports/6_final_clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_checks.txt
+
+set lines {}
+foreach corner {ss ff} {
+  lappend lines \
+    [format "%-34s %10.1f ps" "setup WNS at [string toupper $corner]" [worst_slack -max -corner $corner]] \
+    [format "%-34s %10.1f ps" "setup TNS at [string toupper $corner]" [total_negative_slack -max -corner $corner]] \
+    [format "%-34s %10.1f ps" "hold WNS at [string toupper $corner]" [worst_slack -min -corner $corner]]
+}
+set counts [cell_counts]
+lappend lines [format "%-34s %10d" "SLVT cells" [dict get $counts SLVT]]
+lappend lines [format "%-34s %10d" "cells swapped to SLVT at finish" $swapped_cells]
+lappend lines [format "%-34s %10.1f ps" "setup WNS at SS before the swap" [lindex $before 0]]
+set summary [join $lines \n]
+set report [open $reports/6_final_summary.txt w]
+puts $report $summary
+close $report
+puts $summary
+report_design_area
+
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $reports/6_final.png
