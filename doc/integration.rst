@@ -87,15 +87,15 @@ flip-flops hang on taps delayed to the tiles' mean arrival
 Figure                                             SS (ps)      FF (ps)      Run
 =================================================  ===========  ===========  =========
 ``clk``, mean arrival at the top's flip-flops      571.4 [c]    388.6 [c]    SC1
-``clk``, latest flip-flop of the domain, tiles in  546.5 [c]    408.5 [c]    F2-f
-``clk``, skew across the domain, tiles in          87.0 [c]     74.7 [c]     F2-f
+``clk``, latest flip-flop of the domain, tiles in  566.6 [c]    426.4 [c]    F2
+``clk``, skew across the domain, tiles in          86.7 [c]     74.5 [c]     F2
 ``ring_clk``, mean arrival at the ring's           82.7 [c]     50.1 [c]     SC1
 flip-flops
 =================================================  ===========  ===========  =========
 
 The mean arrivals are read with the derates. The latest flip-flop and
 the skew are read without them, as the specification (section 9) reads
-its limits of 595 ps and 100 ps, which F2-f meets (F1 missed both).
+its limits of 595 ps and 100 ps, which F2 meets (F1 missed both).
 
 The port budgets of section 4 count from the mean arrival, so the
 partition that drives the activation and weight streams and takes the
@@ -453,27 +453,20 @@ netlists.
 11 What is not signed off
 =========================
 
-The items below stand open, each with its run. All but the last two are
-among the project's pending sign-off items. The tile is signed off
-(ST5, and ST6 on the same flow rebuilt); the cluster's last full sign-off
-run is SC2, which passes DRC, LVS, the clock checks and hold in both
-modes.
+The items below stand open, each with its run. The first is the
+project's one pending sign-off item. The tile is signed off (ST5, and
+ST6 on the same flow rebuilt); the cluster's sign-off run SC3 passes 28
+of its 29 checks, DRC, LVS, slack in both modes and the clock checks
+among them.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Cluster setup                               -3.1 ps at SS on two endpoints behind
-                                            ``m_res_tready`` (SC2 [c])
-Cluster data slew                           107 pins above 320 ps at SS, all behind
-                                            the unbuffered ``test_mode`` port
-                                            (SC2 [c])
 Cluster routing check                       two spacing breaks beside the tile
                                             driver net ``clock_tile_r0_c1_net``
-                                            (SC2 [c])
-Clock insertion and skew of the domain      met on the flow's final netlists: 546.5 ps
-                                            and 87.0 ps at SS against 595 and 100 ps
-                                            (F2-f [c]); not yet read on the sign-off
-                                            netlists of a signed-off cluster
+                                            (SC3 [c])
+Hand-off views from a signed-off cluster    the views and SDC of section 10 come
+                                            from earlier runs (C4, T2)
 Scan ports of the tile views                section 10 (hand-off check [c])
 Abutment, chip-level spacing and bumps      not analysed
 ==========================================  ==========================================

@@ -503,12 +503,15 @@ tap delays, placement estimate
 Whole domain, flat, routed                 644.9 ps    118.2 ps    F1 (T2, C4)
 Whole domain, flat, routed, final          546.5 ps    87.0 ps     F2-f (T4,
 netlists with the flow's extraction                                C10)
+Whole domain, flat, sign-off netlists and  566.6 ps    86.7 ps     F2 (ST6,
+parasitics                                                         SC3)
 =========================================  ==========  ==========  =============
 
-In F2-f the latest flip-flop is a top register of the weight ingress
+In F2 the latest flip-flop is a top register of the weight ingress
 (``g_wgt[3].u_wgt_ingress.wgt_data[90]_reg``), the earliest a register
-of the result drain (``u_result_drain.m_res_tdata[98]_reg``, 459.5 ps);
-at FF the figures are 408.5 ps and 74.7 ps.
+of the result drain (``u_result_drain.m_res_tdata[98]_reg``, 479.9 ps);
+at FF the figures are 426.4 ps and 74.5 ps. F2-f, on the same layout
+before its last ECO run, read 20 ps less at both ends.
 
 10 Power grid
 =============

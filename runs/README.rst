@@ -56,4 +56,6 @@ F2-f    both, flat   flow netlists   -16.2     -48.9      +4.7      n/a        n
 C10-E2  mxu_cluster  ECO, finish     -2.8      -3.4       +5.1      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
 C10-E3  mxu_cluster  ECO stopped     n/a       n/a        n/a       n/a        370    387 x 421 um  ``cluster_signoff_sc2.rst``
 C10-E4  mxu_cluster  ECO, finish     +18.7     0.0        +5.1      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
+SC3     mxu_cluster  sign-off        +18.4     0.0        +5.0      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
+F2      both, flat   sign-off views  +3.8      0.0        +4.7      n/a        n/a    n/a           ``cluster_signoff_sc2.rst``
 ======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

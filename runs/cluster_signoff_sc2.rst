@@ -197,4 +197,66 @@ result drain: setup went from -4.6 ps to +18.7 ps at SS (TNS 0), hold
 stayed at +5.1 ps at FF, and the SLVT count went from 8,605 to 8,610
 (fill included). Sign-off run SC3 reads this database.
 
-SC3_RESULTS
+7. Cluster sign-off SC3
+=======================
+
+``signoff run signoff/mxu_cluster.toml -j 12 --record`` on C10-E4 with
+the finish swap (commit ``e11d294``, 34 min, CI's clean clone of the
+same commit beside it):
+
+::
+
+    SIGNOFF FAIL mxu_cluster (not signed off): 28 passed; failed: routing;
+      not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=6500.7 wire_length_um=1.0599e+06 power_mw=140.73
+             setup_slack_ns=0.018423 hold_slack_ns=0.005048 timed_endpoints=58063
+
+Every check but one passes, among them DRC, LVS, electrical (no slew,
+capacitance or fanout miss), slack in both modes at every corner,
+clocks, IR drop and the tile abstract. The one left is the routing
+check's two spacing breaks of SC2, at the same places: beside
+``clock_tile_r0_c1_net``, on M6 at (106.951, 360.368) um against
+``net14124`` and on M7 at (147.440, 360.144) um against
+``wgt_data[737]``. They come from C10's detailed route, which reported
+no marker, and no ECO touched them. The check holds the nets of a
+non-default rule to the LEF's spacing; the likely cause, not checked
+yet, is that the LEF's spacing for the rule's 0.16 um wire exceeds what
+the router kept beside it. The row stands in ``signoff/pending``.
+
+Worst paths (``timing/MODE/CORNER`` of the run):
+
+=============  ========  ==============================================
+Check          Slack     Path
+=============  ========  ==============================================
+Setup, func,   +18.4 ps  ``m_res_tready`` to
+SS                       ``u_result_drain.u_port_gate.u_icg``
+Setup, shift,  +234.7    ``u_ring_node.image_blocks[0]_reg`` to
+SS             ps        ``u_sequencer.passes_left[4]_reg``
+Hold, func     +5.0 ps   ``s_wgt3_tvalid`` to
+and shift, FF            ``g_wgt[3].u_wgt_ingress.beat_count[8]_reg``
+=============  ========  ==============================================
+
+8. Flat timing F2
+=================
+
+``make check-flat`` on the sign-off netlists and parasitics of SC3 and
+ST6, each tile by its instance, one corner and mode a session:
+
+==========  ==========  ==========  ===============  ==========
+Corner,     Setup WNS   Hold WNS    Insertion        Skew
+mode
+==========  ==========  ==========  ===============  ==========
+SS func     +3.8 ps     +21.3 ps    566.6 ps         86.7 ps
+SS shift    +234.7 ps   +21.3 ps    566.6 ps         86.7 ps
+FF func     +176.9 ps   +4.7 ps     426.4 ps         74.5 ps
+FF shift    +532.6 ps   +4.7 ps     426.4 ps         74.5 ps
+==========  ==========  ==========  ===============  ==========
+
+All four sessions pass. The clock's insertion (566.6 ps) and skew
+(86.7 ps) at SS meet the requirements' 595 ps and 100 ps; the latest
+flip-flop is ``g_wgt[3].u_wgt_ingress.wgt_data[90]_reg`` and the
+earliest ``u_result_drain.m_res_tdata[98]_reg`` (479.9 ps). Against F2-f
+the clock reads 20 ps later throughout with the same spread; the ECO
+stage routes again the small nets of every cell near a new one, clock
+leaf nets among them, which is the likely cause (not checked).
+Flat hold inside the tiles (+4.7 ps at FF) equals the tile alone.
