@@ -32,19 +32,29 @@ test:
 
 # Every level from RTL to GDS, then the sign-off command on each level and
 # the project's own checks. All steps run, and the target fails at the
-# end if any one did.
-SIGNOFF_JOBS ?= 4
+# end if any one did. Each level's flow keeps the thread count that its
+# recorded runs used (results repeat exactly only at a fixed count); the
+# tile's sign-off runs beside the cluster's flow, whose detailed route
+# leaves the cores and memory for it.
+SIGNOFF_JOBS  ?= 4
+TILE_THREADS    ?= 8
+CLUSTER_THREADS ?= 12
+TILE_SIGNOFF_JOBS ?= 2
 
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
-	name=tile-flow;       step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) tile-gds tile-views; \
-	name=cluster-flow;    step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) cluster-views cluster-gds; \
-	name=signoff-tile;    step $$name signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS); \
-	name=signoff-cluster; step $$name signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS); \
-	name=own-checks;      step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) -k check-own; \
-	name=own-checks-bad;  step $$name $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) -k check-own-bad; \
+	@failed=""; start=$$(date +%s); \
+	step() { echo "== $$1 ($$(date -u +%H:%M:%S))"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=tile-flow;       step $$name $(MAKE) --no-print-directory NUM_THREADS=$(TILE_THREADS) tile-gds tile-views; \
+	mkdir -p build/signoff; \
+	echo "== signoff-tile, beside the cluster's flow ($$(date -u +%H:%M:%S))"; \
+	signoff run signoff/mxu_tile.toml -j $(TILE_SIGNOFF_JOBS) --record > build/signoff/mxu_tile.log 2>&1 & tile_pid=$$!; \
+	name=cluster-flow;    step $$name $(MAKE) --no-print-directory NUM_THREADS=$(CLUSTER_THREADS) cluster-views cluster-gds; \
+	name=signoff-tile;    step $$name wait $$tile_pid; tail -n 5 build/signoff/mxu_tile.log; \
+	name=signoff-cluster; step $$name signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) --record; \
+	name=own-checks;      step $$name $(MAKE) --no-print-directory NUM_THREADS=$(SIGNOFF_JOBS) -k check-own; \
+	name=own-checks-bad;  step $$name $(MAKE) --no-print-directory NUM_THREADS=$(SIGNOFF_JOBS) -k check-own-bad; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, tile flow on $(TILE_THREADS) threads, cluster flow on $(CLUSTER_THREADS), sign-off on $(SIGNOFF_JOBS) cores"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

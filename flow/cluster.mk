@@ -339,7 +339,7 @@ $(CLUSTER_STAMPS)/drt.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_drt.tcl,$(CLUSTER_DRT_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/eco.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ECO_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl flow/cluster_wide_wires.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ECO_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_finish.tcl flow/cluster_final_timing.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))

@@ -11,6 +11,7 @@
 source flow/load.tcl
 source flow/cluster_regions.tcl
 source flow/cluster_spine_rc.tcl
+source flow/cluster_wide_wires.tcl
 
 set pass   $::env(ECO_PASS)
 set input  $build/$::env(ECO_IN)
@@ -113,7 +114,9 @@ dict for {name net} $marked {
 set lines [list [timing_line "routed"] \
   [format "%d router markers in the detailed route, %d signal nets at them" $markers [dict size $marked]]]
 set worst [expr {min([worst_slack -max -corner ss], [worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
-if {$worst >= 0 && [slew_misses] == 0 && [dict size $marked] == 0} {
+# The function pass always routes, since only the router's check, with
+# the wide-wire patches in place, finds spacing breaks beside the spine
+if {$pass ne "func" && $worst >= 0 && [slew_misses] == 0 && [dict size $marked] == 0} {
   lappend lines "nothing to repair"
   set report [open $reports/5_4_eco_${pass}_summary.txt w]
   puts $report [join $lines \n]
@@ -386,6 +389,7 @@ lappend lines [format "%d cells added or changed, %d nets routed again" $cells [
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion.rpt
 spine_nets_back $spine_nets
 
+set wide_wires [wide_patches_add]
 set attempts [dict create]
 while 1 {
   utl::teeStringBegin
@@ -418,6 +422,8 @@ if {$violations < 0} {
   utl::error FLW 81 "the router wrote no marker report"
 }
 lappend lines "detailed route: $violations violations"
+
+wide_patches_remove $wide_wires
 
 # Written ahead of any extraction, which would drop the router's patches
 write_db $output
