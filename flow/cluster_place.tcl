@@ -100,6 +100,13 @@ if {![check_setup -verbose]} {
 # nearest row can be half a tile away
 set displacement {1000 200}
 
+# Synthesis ties every constant input to one cell: a single TIELO drove
+# the 512 drain inputs of the tiles in row 0 across the whole width, at
+# 12.6 ns of slew (run C10). Each tied pin gets a tie cell of its own
+# beside it.
+foreach tie_port $::env(TIE_PORTS) {
+  repair_tie_fanout -separation 0.5 $tie_port
+}
 repair_design -verbose
 join_regions
 legalize $displacement

@@ -128,3 +128,28 @@ if {$built_tree} {
 }
 
 write_timing_model -library_name mxu_tile_$view $output
+
+# write_timing_model gives the pins no limit, so that neither the cluster's
+# repair nor sign-off checked the slew at a tile input: run C10 brought up
+# to 624.8 ps at SS to inputs whose loads inside the tile are kit cells
+# with a 320 ps limit (wgt_data, act_data, the commands and resets along
+# each row). Every signal input of the view gets the kit's limit.
+set limit $::env(TILE_PIN_MAX_TRANSITION)
+set file [open $output]
+set lines [split [read $file] \n]
+close $file
+set pin ""
+set count 0
+set out {}
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  lappend out $line
+  if {$pin ni {VDD VSS} && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend out "${indent}max_transition : $limit;"
+    incr count
+  }
+}
+set file [open $output w]
+puts -nonewline $file [join $out \n]
+close $file
+puts "max_transition $limit on $count input pins of $output"
