@@ -82,6 +82,15 @@ foreach box $blockages {
 
 source flow/cluster_scan_stitch.tcl
 
+# Synthesis ties every constant input to one cell: a single TIELO drove
+# the 512 drain inputs of the tiles in row 0 across the whole width, at
+# 12.6 ns of slew (run C10). Each tied pin gets a tie cell of its own
+# beside it, ahead of the supply connection and the parasitics
+# (EST-0104 otherwise).
+foreach tie_port $::env(TIE_PORTS) {
+  repair_tie_fanout -separation 0.5 $tie_port
+}
+
 # Supplies before parasitics: a new supply connection afterwards leaves
 # the parasitics stale, and repair then stops (EST-0104)
 global_connect
@@ -100,13 +109,6 @@ if {![check_setup -verbose]} {
 # nearest row can be half a tile away
 set displacement {1000 200}
 
-# Synthesis ties every constant input to one cell: a single TIELO drove
-# the 512 drain inputs of the tiles in row 0 across the whole width, at
-# 12.6 ns of slew (run C10). Each tied pin gets a tie cell of its own
-# beside it.
-foreach tie_port $::env(TIE_PORTS) {
-  repair_tie_fanout -separation 0.5 $tie_port
-}
 repair_design -verbose
 join_regions
 legalize $displacement
