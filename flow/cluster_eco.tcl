@@ -389,7 +389,7 @@ lappend lines [format "%d cells added or changed, %d nets routed again" $cells [
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion.rpt
 spine_nets_back $spine_nets
 
-set wide_wires [wide_patches_add]
+wide_patches_add
 set attempts [dict create]
 while 1 {
   utl::teeStringBegin
@@ -422,8 +422,6 @@ if {$violations < 0} {
   utl::error FLW 81 "the router wrote no marker report"
 }
 lappend lines "detailed route: $violations violations"
-
-wide_patches_remove $wide_wires
 
 # Written ahead of any extraction, which would drop the router's patches
 write_db $output

@@ -13,36 +13,16 @@
 #
 # wide_patches_add appends a patch over each wide segment of every net
 # with a non-default rule, so that the ECO's router sees and mends such
-# breaks; wide_patches_remove puts each net's wire back as it was, so that
-# extraction counts each segment once. A net whose wire the router changed
-# in between stops the stage.
+# breaks. The patches stay: they cover the segment exactly, extraction
+# drops patches (it reads path segments only), and the router rewrites
+# such nets with patches of its own (C10-E5 tried to take them out after
+# the route and found clock_tile_r0_c2_net rewritten). The shift pass
+# adds its own over those of the function pass, which is harmless.
 
-proc wide_wire_ops {wire} {
-  set ops {}
-  set dec [odb::dbWireDecoder]
-  $dec begin $wire
-  while {1} {
-    set op [$dec next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    set item [list $op]
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-      lappend item [[$dec getLayer] getName]
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lappend item {*}[$dec getPoint]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      lappend item [[$dec getTechVia] getName]
-    }
-    lappend ops $item
-  }
-  return $ops
-}
-
-# Returns a list of {net saved_wire ops_with_patches}
+# Returns the number of patches added
 proc wide_patches_add {} {
   set block [ord::get_db_block]
-  set saved {}
+  set nets 0
   set count 0
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -87,8 +67,6 @@ proc wide_patches_add {} {
     if {$rects eq {}} {
       continue
     }
-    set copy [odb::dbWire_create $block 0]
-    $copy append [$net getWire]
     set patches [odb::dbWire_create $block 0]
     set encoder [odb::dbWireEncoder]
     $encoder begin $patches
@@ -102,21 +80,8 @@ proc wide_patches_add {} {
     $encoder end
     [$net getWire] append $patches
     odb::dbWire_destroy $patches
-    lappend saved [list $net $copy [wide_wire_ops [$net getWire]]]
+    incr nets
   }
-  puts "wide wires: $count patches on [llength $saved] nets with a non-default rule"
-  return $saved
-}
-
-proc wide_patches_remove {saved} {
-  foreach item $saved {
-    lassign $item net copy ops
-    if {[$net getWire] eq "NULL" || [wide_wire_ops [$net getWire]] ne $ops} {
-      utl::error FLW 84 "the router changed the wire of [$net getName], which carries wide-wire patches"
-    }
-    odb::dbWire_destroy [$net getWire]
-    set wire [odb::dbWire_create $net]
-    $wire append $copy
-    odb::dbWire_destroy $copy
-  }
+  puts "wide wires: $count patches on $nets nets with a non-default rule"
+  return $count
 }
