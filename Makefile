@@ -60,17 +60,20 @@ signoff:
 
 # Views that chip integration receives, for both levels, from the final
 # databases, then the stand-alone SDCs and the views' own checks. ASAP7
-# has one extraction rule set, so one SPEF serves SS and FF.
+# has one extraction rule set, so one SPEF serves SS and FF. The tile's
+# timing views are the in-context ones (tile-handoff-views).
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) tile-gds tile-views cluster-views cluster-gds cluster-handoff
+	$(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) tile-gds tile-views cluster-views cluster-gds \
+	  tile-handoff-views cluster-handoff
 	$(MAKE) --no-print-directory handoff-sdc
-	@for level in mxu_tile mxu_cluster; do \
-	  dir=build/$$level; out=$(HANDOFF_DIR)/$$level; mkdir -p $$out; \
-	  cp $$dir/6_final.gds $$dir/6_final.v $$dir/views/$$level.lef $$dir/views/$${level}_ss.lib \
-	     $$dir/views/$${level}_ff.lib $$dir/views/$${level}_tt.lib $$dir/views/$$level.*.sdc $$out/; \
+	@set -e; for level in mxu_tile mxu_cluster; do \
+	  dir=build/$$level; libs=$$dir/views; out=$(HANDOFF_DIR)/$$level; mkdir -p $$out; \
+	  if [ $$level = mxu_tile ]; then libs=$$dir/handoff; fi; \
+	  cp $$dir/6_final.gds $$dir/6_final.v $$dir/views/$$level.lef $$libs/$${level}_ss.lib \
+	     $$libs/$${level}_ff.lib $$libs/$${level}_tt.lib $$dir/views/$$level.*.sdc $$out/; \
 	  cp $$dir/6_final.spef $$out/$${level}_ss.spef; cp $$dir/6_final.spef $$out/$${level}_ff.spef; \
 	  (cd $$out && sha256sum * > manifest.txt); \
 	done

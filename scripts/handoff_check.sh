@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 
 TILE_DIR=${TILE_DIR:-build/mxu_tile}
 CLUSTER_DIR=${CLUSTER_DIR:-build/mxu_cluster}
+# The tile's timing views that the cluster is timed with: the in-context
+# hand-off views
+TILE_LIB_DIR=${TILE_LIB_DIR:-$TILE_DIR/handoff}
 SDC_DIR=${SDC_DIR:-$CLUSTER_DIR/views}
 OUT=${HANDOFF_OUT:-build/handoff}
 CLUSTER_LEF=${CLUSTER_LEF:-$CLUSTER_DIR/views/mxu_cluster.lef}
@@ -20,13 +23,14 @@ mkdir -p "$OUT"
 declare -A status
 
 views() {
-  local level=$1 lef=$2 cell_lefs=$CELL_LEFS dir=$TILE_DIR
+  local level=$1 lef=$2 cell_lefs=$CELL_LEFS dir=$TILE_DIR libs=$TILE_LIB_DIR
   if [ "$level" = mxu_cluster ]; then
     cell_lefs="$CELL_LEFS $TILE_LEF"
     dir=$CLUSTER_DIR
+    libs=$CLUSTER_DIR/views
   fi
   HANDOFF_STEP=views TOP=$level CELL_LEFS="$cell_lefs" HANDOFF_LEF=$lef HANDOFF_NETLIST=$dir/6_final.v \
-    HANDOFF_LIBS="$dir/views/${level}_ss.lib $dir/views/${level}_ff.lib $dir/views/${level}_tt.lib" \
+    HANDOFF_LIBS="$libs/${level}_ss.lib $libs/${level}_ff.lib $libs/${level}_tt.lib" \
     $OPENROAD scripts/handoff_check.tcl > "$OUT/views_$level.log" 2>&1
 }
 
@@ -35,7 +39,7 @@ timing() {
   lower=$(echo "$corner" | tr 'A-Z' 'a-z')
   HANDOFF_STEP=time TOP=mxu_cluster HANDOFF_CORNER=$corner HANDOFF_TILES=$tiles \
     HANDOFF_SDC=$SDC_DIR/mxu_cluster.func.$lower.sdc HANDOFF_FIGURES=$OUT/${lower}_$tiles.tsv \
-    HANDOFF_TILE_LIB=$TILE_DIR/views/mxu_tile_$lower.lib \
+    HANDOFF_TILE_LIB=$TILE_LIB_DIR/mxu_tile_$lower.lib \
     HANDOFF_TILE_NETLIST=$TILE_DIR/6_final.v HANDOFF_TILE_SPEF=$TILE_DIR/6_final.spef \
     HANDOFF_NETLIST=$CLUSTER_DIR/6_final.v HANDOFF_SPEF=$CLUSTER_DIR/6_final.spef \
     $STA scripts/handoff_check.tcl > "$OUT/${lower}_$tiles.log" 2>&1

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 
 TILE_DIR=${TILE_DIR:-build/mxu_tile}
 CLUSTER_DIR=${CLUSTER_DIR:-build/mxu_cluster}
+# The tile's timing views that the cluster is timed with: the in-context
+# hand-off views
+TILE_LIB_DIR=${TILE_LIB_DIR:-$TILE_DIR/handoff}
 OUT=${HANDOFF_OUT:-build/handoff/sdc}
 OPENROAD="openroad -no_init -no_splash -exit -threads 1"
 mkdir -p "$OUT"
@@ -26,8 +29,8 @@ one() {
   if [ "$level" = mxu_cluster ]; then
     dir=$CLUSTER_DIR
     run=$HANDOFF_RUN_CLUSTER
-    libs_ss="$LIBS_SS $TILE_DIR/views/mxu_tile_ss.lib"
-    libs_ff="$LIBS_FF $TILE_DIR/views/mxu_tile_ff.lib"
+    libs_ss="$LIBS_SS $TILE_LIB_DIR/mxu_tile_ss.lib"
+    libs_ff="$LIBS_FF $TILE_LIB_DIR/mxu_tile_ff.lib"
     cell_lefs="$CELL_LEFS $TILE_DIR/views/mxu_tile.lef"
   fi
   local name=$level.$mode.$corner sdc=$dir/views/$level.$mode.$corner.sdc
