@@ -59,8 +59,12 @@ set spine_nets  {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend spine_nets $net
+    # The tiles on the tile drivers' nets stay free: the resizer stops
+    # (RSZ-3006) where it would buffer ahead of a held tile's input
     foreach iterm [$net getITerms] {
-      lappend spine_cells [[$iterm getInst] getName]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend spine_cells [[$iterm getInst] getName]
+      }
     }
   }
 }
