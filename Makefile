@@ -68,7 +68,7 @@ HANDOFF_DIR := build/handoff
 handoff:
 	$(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS) tile-gds tile-views cluster-views cluster-gds \
 	  tile-handoff-views cluster-handoff
-	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc integration-figures
 	@set -e; for level in mxu_tile mxu_cluster; do \
 	  dir=build/$$level; libs=$$dir/views; out=$(HANDOFF_DIR)/$$level; mkdir -p $$out; \
 	  if [ $$level = mxu_tile ]; then libs=$$dir/handoff; fi; \

@@ -559,5 +559,13 @@ reports and credits are buffered by at least two steps, so one more
 register on any of these paths would cost throughput only on the forward
 order.
 
+Every signal input of the tile takes at most 320 ps of slew, the kit's
+limit for the cells behind it. The tile's timing views carry that limit
+on each input pin, so that the cluster's repair and its sign-off hold
+the nets that run along a row of tiles to it. Before the views carried
+it, run C10 brought up to 624.8 ps at SS to 120 tile inputs, and one tie
+cell drove the 512 tied drain inputs of row 0 at 12.6 ns; the cluster now
+gives each tied pin a tie cell of its own.
+
 The tile uses LVT cells first and SLVT only where repair needs them, at
 most 32% of cells at each level.

@@ -290,6 +290,12 @@ handoff-sdc:
 	HANDOFF_RUN_TILE="$(HANDOFF_RUN_TILE)" HANDOFF_RUN_CLUSTER="$(HANDOFF_RUN_CLUSTER)" \
 	  HANDOFF_OUT=$(OWN_CHECKS)/handoff/sdc scripts/handoff_sdc.sh
 
+# The port tables of the integration guide, from the hand-off SDC sessions
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py $(HANDOFF_RUN_CLUSTER) $(OWN_CHECKS)/handoff/sdc \
+	  $(CLUSTER_VIEWS) doc/integration_figures.rst
+
 # Abstracts and netlists in a fresh session, and the cluster timed with
 # the tile's Liberty against flat timing
 check-handoff:

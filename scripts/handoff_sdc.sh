@@ -37,6 +37,7 @@ one() {
   local settings=(TOP=$level LIBS_SS="$libs_ss" LIBS_FF="$libs_ff" CELL_LEFS="$cell_lefs"
                   HANDOFF_MODE=$mode HANDOFF_CORNER=$corner)
 
+  mkdir -p "$(dirname "$sdc")"
   env "${settings[@]}" BUILD_DIR=$dir REPORTS=$OUT HANDOFF_RUN="$run" HANDOFF_SDC=$sdc \
     $OPENROAD flow/handoff_sdc.tcl > "$OUT/$name.write.log" 2>&1 || return 2
   env "${settings[@]}" HANDOFF_NETLIST=$dir/6_final.v HANDOFF_SPEF=$dir/6_final.spef \
