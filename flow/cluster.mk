@@ -400,29 +400,23 @@ $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_4_eco.odb $(CLUSTER_STAMPS)/finish.
 # corner from a session of its own
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 
-# The tile's hand-off timing views, in context: each corner's session
-# times the final cluster with the flow's tile views and writes the slew
-# that reaches each tile input (flow/tile_context.tcl), and the tile's view
-# of that corner is then written with those slews in place of the
-# constraints' BUFx4 drive. The cluster's own views are written with them.
-TILE_HANDOFF := $(TILE_DIR)/handoff
+# The tile's hand-off timing views: as the flow's, with setup and hold as
+# tables over the input slew (flow/tile_handoff_view.tcl). The cluster's
+# own views are written with them.
+TILE_HANDOFF     := $(TILE_DIR)/handoff
+TILE_VIEW_SLEWS  := 10 25 50 100 175 250 320
 
 .PHONY: tile-handoff-views
 tile-handoff-views: $(TILE_HANDOFF)/manifest.txt
-$(TILE_HANDOFF)/manifest.txt: $(CLUSTER_DIR)/6_final.odb $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LIB_TT) \
-                              flow/tile_context.tcl flow/tile_handoff_view.tcl
+$(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/liberty_slew_tables.py
 	@mkdir -p $(TILE_HANDOFF)
 	@set -e; for corner in ss ff tt; do \
-	  $(CLUSTER_LAYOUT_ENV) LIBS_TT="$(LIBS_TT) $(TILE_LIB_TT)" CONTEXT_CORNER=$$corner \
-	    CONTEXT_SDC=$(TILE_HANDOFF)/context_$$corner.sdc $(OPENROAD) flow/tile_context.tcl \
-	    > $(TILE_HANDOFF)/context_$$corner.log 2>&1 || { tail -n 5 $(TILE_HANDOFF)/context_$$corner.log; exit 1; }; \
-	  tail -n 1 $(TILE_HANDOFF)/context_$$corner.log; \
-	  $(VIEW_ENV) VIEW=$$corner VIEW_FILE=$(TILE_HANDOFF)/mxu_tile_$$corner.lib \
-	    CONTEXT_SDC=$(TILE_HANDOFF)/context_$$corner.sdc $(OPENROAD) flow/tile_handoff_view.tcl \
+	  $(VIEW_ENV) VIEW=$$corner VIEW_FILE=$(TILE_HANDOFF)/mxu_tile_$$corner.lib VIEW_SLEWS="$(TILE_VIEW_SLEWS)" \
+	    $(OPENROAD) flow/tile_handoff_view.tcl \
 	    > $(TILE_HANDOFF)/view_$$corner.log 2>&1 || { tail -n 5 $(TILE_HANDOFF)/view_$$corner.log; exit 1; }; \
 	  tail -n 1 $(TILE_HANDOFF)/view_$$corner.log; \
 	done
-	cd $(TILE_HANDOFF) && sha256sum mxu_tile_ss.lib mxu_tile_ff.lib mxu_tile_tt.lib context_*.sdc > manifest.txt
+	cd $(TILE_HANDOFF) && sha256sum mxu_tile_ss.lib mxu_tile_ff.lib mxu_tile_tt.lib > manifest.txt
 
 .PHONY: cluster-handoff
 cluster-handoff: $(CLUSTER_VIEWS)/manifest.txt

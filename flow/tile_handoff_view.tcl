@@ -1,24 +1,28 @@
 # ---------------------------------------------------------------
 # tile_handoff_view.tcl : the tile's hand-off timing view of one corner,
-# in context
+# with setup and hold over the input slew
 # ---------------------------------------------------------------
 # As the flow's view (flow/cluster_views.tcl: one corner a session, the
 # final database and its parasitics, propagated clock, no driving cell on
-# clk, the kit's max_transition on every signal input), except that each
-# input is driven by the slew that the final cluster brings to it
-# (CONTEXT_SDC, written by flow/tile_context.tcl) in place of the
-# constraints' BUFx4. The view's setup and hold values are single numbers
-# taken at that slew, so a view written at the BUFx4's slew read up to
-# 80.8 ps more setup slack at the scan inputs than flat timing (hand-off
-# check of C4 and T2). The flow's own views stay as they are, since the
-# cluster is built and signed off with them before any context exists.
+# clk, the kit's max_transition on every signal input), except that its
+# setup and hold checks are tables over the slew at the input. The flow's
+# view holds single values, taken at the slew of a BUFx4 beside the pin,
+# while the tile's inputs see about 20 to 300 ps in the cluster: the
+# hand-off check of C4 and T2 read up to 80.8 ps more setup slack at the
+# scan inputs than flat timing, and a view taken at the slowest edge that
+# the cluster brings to each input (C10-E4) still read up to 77.5 ps away,
+# since one value cannot serve sixteen instances with different edges.
+# The view is written once for each slew of VIEW_SLEWS (ps), every input
+# but the clock driven at that slew, and flow/liberty_slew_tables.py
+# merges the files. The flow's own views stay as they are, since the
+# cluster is built and signed off with them.
 
 source flow/load.tcl
 
-set view    $::env(VIEW)
-set output  $::env(VIEW_FILE)
-set context $::env(CONTEXT_SDC)
-set source  $::env(TILE_SOURCE)
+set view   $::env(VIEW)
+set output $::env(VIEW_FILE)
+set slews  $::env(VIEW_SLEWS)
+set source $::env(TILE_SOURCE)
 
 read_corners $view
 read_db $source
@@ -31,17 +35,26 @@ proc set_driving_cell {args} {}
 read_constraints $::env(TILE_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-read_sdc $context
 
 source $::env(RC_TCL)
 read_spef [file rootname $source].spef
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name mxu_tile_$view $output
+set inputs [all_inputs -no_clocks]
+set parts {}
+foreach slew $slews {
+  set_input_transition $slew $inputs
+  set part [file rootname $output]_slew$slew.lib
+  write_timing_model -library_name mxu_tile_$view $part
+  lappend parts $part
+}
+set merged [file rootname $output]_merged.lib
+puts [exec python3 flow/liberty_slew_tables.py $merged $slews {*}$parts]
+file delete {*}$parts
 
 # The kit's limit on every signal input, as in the flow's views
 set limit $::env(TILE_PIN_MAX_TRANSITION)
-set file [open $output]
+set file [open $merged]
 set lines [split [read $file] \n]
 close $file
 set pin ""
@@ -58,4 +71,5 @@ foreach line $lines {
 set file [open $output w]
 puts -nonewline $file [join $out \n]
 close $file
-puts "hand-off view $output: input slews from $context, max_transition $limit on $count input pins"
+file delete $merged
+puts "hand-off view $output: setup and hold over input slews of $slews ps, max_transition $limit on $count input pins"

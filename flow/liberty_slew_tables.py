@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# liberty_slew_tables.py : setup and hold tables over the input slew
+# ---------------------------------------------------------------
+# write_timing_model gives each input's setup and hold check a single
+# value, taken at the slew of the session's input drive. The tile's inputs
+# see from about 20 ps to about 300 ps inside the cluster, and a single
+# value read up to 77.5 ps away from flat timing at the scan inputs (the
+# hand-off check of C10-E4). flow/tile_handoff_view.tcl therefore writes
+# the view once for each slew of a list, and this script merges those
+# files into one: every setup_rising and hold_rising constraint becomes a
+# table over constrained_pin_transition, one value a slew. Every other
+# line must be the same in all files; a difference there, or a check that
+# is not scalar, stops the merge.
+#
+#   flow/liberty_slew_tables.py OUTPUT SLEWS FILE...   (one file a slew)
+
+import re
+import sys
+
+TEMPLATE = "input_slew_template"
+
+
+def fail(message):
+    print(f"FAIL  liberty_slew_tables: {message}")
+    sys.exit(2)
+
+
+def main():
+    if len(sys.argv) < 5:
+        fail("usage: liberty_slew_tables.py OUTPUT 'SLEW ...' FILE ...")
+    output = sys.argv[1]
+    slews = [float(value) for value in sys.argv[2].split()]
+    paths = sys.argv[3:]
+    if len(paths) != len(slews) or len(slews) < 2:
+        fail(f"{len(paths)} files for {len(slews)} slews")
+    if sorted(slews) != slews or len(set(slews)) != len(slews):
+        fail("the slews must rise")
+    files = [open(path).read().split("\n") for path in paths]
+    if len({len(lines) for lines in files}) != 1:
+        fail("the files differ in length")
+
+    index = ", ".join(f"{slew:g}" for slew in slews)
+    out = []
+    timing_type = None
+    tables = 0
+    template_done = False
+    lines = files[0]
+    i = 0
+    while i < len(lines):
+        line = lines[i]
+        match = re.match(r"^\s*timing_type\s*:\s*(\S+)\s*;", line)
+        if match:
+            timing_type = match.group(1)
+        if re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
+            timing_type = None
+        constraint = re.match(r"^(\s*)(rise|fall)_constraint\(scalar\)\s*\{\s*$", line)
+        if constraint and timing_type in ("setup_rising", "hold_rising"):
+            indent, edge = constraint.groups()
+            values = []
+            for lines_of in files:
+                if lines_of[i] != line:
+                    fail(f"line {i + 1} differs outside a value")
+                value = re.match(r'^\s*values\("([-\d.eE+]+)"\);\s*$', lines_of[i + 1])
+                if not value:
+                    fail(f"line {i + 2} is not a single value: {lines_of[i + 1]!r}")
+                values.append(value.group(1))
+            out.append(f"{indent}{edge}_constraint({TEMPLATE}) {{")
+            out.append(f'{indent}  index_1("{index}");')
+            out.append(f'{indent}  values("{", ".join(values)}");')
+            tables += 1
+            i += 2
+            continue
+        for lines_of in files[1:]:
+            if lines_of[i] != line:
+                fail(f"line {i + 1} differs and is no setup or hold value: {line!r} / {lines_of[i]!r}")
+        out.append(line)
+        # The template follows the writer's own
+        if not template_done and re.match(r"^\s*lu_table_template\(", line):
+            depth = 0
+            while True:
+                depth += lines[i].count("{") - lines[i].count("}")
+                if depth == 0:
+                    break
+                i += 1
+                for lines_of in files[1:]:
+                    if lines_of[i] != lines[i]:
+                        fail(f"line {i + 1} differs inside a template")
+                out.append(lines[i])
+            out.append(f"  lu_table_template({TEMPLATE}) {{")
+            out.append("    variable_1 : constrained_pin_transition;")
+            out.append(f'    index_1("{index}");')
+            out.append("  }")
+            template_done = True
+        i += 1
+    if not template_done:
+        fail("no lu_table_template to follow")
+    if tables == 0:
+        fail("no setup or hold constraint found")
+    with open(output, "w") as handle:
+        handle.write("\n".join(out))
+    print(f"PASS  {output}: {tables} setup and hold constraints as tables over {len(slews)} slews ({index} ps)")
+
+
+if __name__ == "__main__":
+    main()
