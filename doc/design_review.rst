@@ -9,8 +9,8 @@ Design review record
 1 Review of the plan
 ====================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below keeps its number. Bench
+The plan was reviewed before design work in review passes that had only
+the requirements and the plan. Each finding below keeps its number. Bench
 runs are named by their plusargs (``test=workload`` is the run
 ``+test=workload`` of the cluster testbench); layout runs are named as in
 the run table of ``runs/``.
@@ -191,7 +191,7 @@ A second reading of the plan found the cases below.
 ============================
 
 The revised plan (this specification and the interface document) was
-reviewed by a reviewer who had only the requirements and those two
+reviewed in a fresh pass that had only the requirements and those two
 documents. The findings and their fixes are below.
 
 .. list-table::
