@@ -420,12 +420,14 @@ $(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/lib
 
 .PHONY: cluster-handoff
 cluster-handoff: $(CLUSTER_VIEWS)/manifest.txt
-$(CLUSTER_VIEWS)/manifest.txt: $(CLUSTER_DIR)/6_final.odb flow/cluster_handoff.tcl $(TILE_HANDOFF)/manifest.txt
+$(CLUSTER_VIEWS)/manifest.txt: $(CLUSTER_DIR)/6_final.odb flow/cluster_handoff.tcl flow/liberty_slew_tables.py \
+                               $(TILE_HANDOFF)/manifest.txt
 	@mkdir -p $(CLUSTER_VIEWS)
 	@for view in lef ss ff tt; do \
 	  $(CLUSTER_LAYOUT_ENV) LIBS_SS="$(LIBS_SS) $(TILE_HANDOFF)/mxu_tile_ss.lib" \
 	    LIBS_FF="$(LIBS_FF) $(TILE_HANDOFF)/mxu_tile_ff.lib" \
 	    LIBS_TT="$(LIBS_TT) $(TILE_HANDOFF)/mxu_tile_tt.lib" VIEW=$$view \
+	    VIEW_SLEWS="$(TILE_VIEW_SLEWS)" PIN_MAX_TRANSITION=$(TILE_PIN_MAX_TRANSITION) \
 	    $(TIME) -o $(CLUSTER_LOGS)/handoff_$$view.time $(OPENROAD) flow/cluster_handoff.tcl \
 	    2>&1 | tee $(CLUSTER_LOGS)/handoff_$$view.log > /dev/null; \
 	  echo "handoff_$$view: $$(cat $(CLUSTER_LOGS)/handoff_$$view.time)"; \

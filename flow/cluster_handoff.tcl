@@ -23,16 +23,37 @@ if {$view eq "lef"} {
 # ---------------------------------------------------------------
 
 # One corner per session: with several loaded, the view would take the
-# slow corner's clock-to-output, which hides hold at the next level
+# slow corner's clock-to-output, which hides hold at the next level.
+# The tiles are timed by their hand-off views, whose setup and hold are
+# tables over the input slew.
 read_corners $view
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 
 # The constraints drive every input through a BUFx4, clocks too, which
-# write_timing_model would count into every arc. The clocks are driven
-# ideally here instead.
-set_drive 0 [get_ports {clk ring_clk}]
+# write_timing_model would count into every arc and which would win over
+# set_input_transition. They are read without it: the clocks are ideal,
+# and the view is written once for each slew of VIEW_SLEWS (ps) at every
+# other input, then merged into setup and hold tables over the input
+# slew (flow/liberty_slew_tables.py) with the kit's limit on each input,
+# as the tile's hand-off views are.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_constraints $::env(SDC_FUNC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
-write_timing_model -library_name mxu_cluster_$view $views/mxu_cluster_$view.lib
+set output $views/mxu_cluster_$view.lib
+set slews  $::env(VIEW_SLEWS)
+set inputs [all_inputs -no_clocks]
+set parts {}
+foreach slew $slews {
+  set_input_transition $slew $inputs
+  set part [file rootname $output]_slew$slew.lib
+  write_timing_model -library_name mxu_cluster_$view $part
+  lappend parts $part
+}
+puts [exec python3 flow/liberty_slew_tables.py --max-transition $::env(PIN_MAX_TRANSITION) \
+  $output $slews {*}$parts]
+file delete {*}$parts

@@ -11,9 +11,11 @@
 # files into one: every setup_rising and hold_rising constraint becomes a
 # table over constrained_pin_transition, one value a slew. Every other
 # line must be the same in all files; a difference there, or a check that
-# is not scalar, stops the merge.
+# is not scalar, stops the merge. With --max-transition, every signal
+# input pin (not VDD or VSS) also gets that limit, which write_timing_model
+# leaves out.
 #
-#   flow/liberty_slew_tables.py OUTPUT SLEWS FILE...   (one file a slew)
+#   flow/liberty_slew_tables.py [--max-transition PS] OUTPUT SLEWS FILE...
 
 import re
 import sys
@@ -27,11 +29,18 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) < 5:
-        fail("usage: liberty_slew_tables.py OUTPUT 'SLEW ...' FILE ...")
-    output = sys.argv[1]
-    slews = [float(value) for value in sys.argv[2].split()]
-    paths = sys.argv[3:]
+    args = sys.argv[1:]
+    limit = None
+    if args[:1] == ["--max-transition"]:
+        if len(args) < 2:
+            fail("--max-transition needs a value")
+        limit = float(args[1])
+        args = args[2:]
+    if len(args) < 3:
+        fail("usage: liberty_slew_tables.py [--max-transition PS] OUTPUT 'SLEW ...' FILE ...")
+    output = args[0]
+    slews = [float(value) for value in args[1].split()]
+    paths = args[2:]
     if len(paths) != len(slews) or len(slews) < 2:
         fail(f"{len(paths)} files for {len(slews)} slews")
     if sorted(slews) != slews or len(set(slews)) != len(slews):
@@ -97,9 +106,26 @@ def main():
         fail("no lu_table_template to follow")
     if tables == 0:
         fail("no setup or hold constraint found")
+    limited = 0
+    if limit is not None:
+        limited_out = []
+        pin = ""
+        for line in out:
+            match = re.match(r'^\s*pin\("([^"]+)"\)', line)
+            if match:
+                pin = match.group(1)
+            limited_out.append(line)
+            direction = re.match(r"^(\s*)direction : input;\s*$", line)
+            if direction and pin not in ("VDD", "VSS", ""):
+                limited_out.append(f"{direction.group(1)}max_transition : {limit:g};")
+                limited += 1
+        if limited == 0:
+            fail("no input pin took the limit")
+        out = limited_out
     with open(output, "w") as handle:
         handle.write("\n".join(out))
-    print(f"PASS  {output}: {tables} setup and hold constraints as tables over {len(slews)} slews ({index} ps)")
+    note = f", max_transition {limit:g} on {limited} input pins" if limit is not None else ""
+    print(f"PASS  {output}: {tables} setup and hold constraints as tables over {len(slews)} slews ({index} ps){note}")
 
 
 if __name__ == "__main__":

@@ -48,28 +48,6 @@ foreach slew $slews {
   write_timing_model -library_name mxu_tile_$view $part
   lappend parts $part
 }
-set merged [file rootname $output]_merged.lib
-puts [exec python3 flow/liberty_slew_tables.py $merged $slews {*}$parts]
+puts [exec python3 flow/liberty_slew_tables.py --max-transition $::env(TILE_PIN_MAX_TRANSITION) \
+  $output $slews {*}$parts]
 file delete {*}$parts
-
-# The kit's limit on every signal input, as in the flow's views
-set limit $::env(TILE_PIN_MAX_TRANSITION)
-set file [open $merged]
-set lines [split [read $file] \n]
-close $file
-set pin ""
-set count 0
-set out {}
-foreach line $lines {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  lappend out $line
-  if {$pin ni {VDD VSS} && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    lappend out "${indent}max_transition : $limit;"
-    incr count
-  }
-}
-set file [open $output w]
-puts -nonewline $file [join $out \n]
-close $file
-file delete $merged
-puts "hand-off view $output: setup and hold over input slews of $slews ps, max_transition $limit on $count input pins"

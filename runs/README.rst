@@ -59,5 +59,6 @@ C10-E4  mxu_cluster  ECO, finish     +18.7     0.0        +5.1      n/a        0
 SC3     mxu_cluster  sign-off        +18.4     0.0        +5.0      n/a        0      387 x 421 um  ``cluster_signoff_sc2.rst``
 F2      both, flat   sign-off views  +3.8      0.0        +4.7      n/a        n/a    n/a           ``cluster_signoff_sc2.rst``
 C10-E5  mxu_cluster  ECO stopped     n/a       n/a        n/a       n/a        0      387 x 421 um  ``cluster_signoff_ms1.rst``
+C10-E6  mxu_cluster  ECO, finish     +18.7     0.0        +5.1      n/a        0      387 x 421 um  ``cluster_signoff_ms1.rst``
 C11-P   mxu_cluster  global route    -22.2     -22.2      +1.9      0          n/a    387 x 421 um  ``cluster_signoff_ms1.rst``
 ======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

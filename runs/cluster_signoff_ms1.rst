@@ -55,7 +55,13 @@ They cover their segments exactly, and the extraction reads path
 segments only, so they add no parasitics.
 
 C10-E6 ran the ECO stage of commit ``369b736`` on C10's routed database
-(six threads): see section 5.
+and the finish stages after it (six threads, by the stages' scripts with
+the flow's settings). Each ECO pass added its 34 patches on 16 nets, and
+both passes ended their detailed route with no marker. The finish's
+report reads +18.7 ps of setup at SS and +5.1 ps of hold at FF, as
+C10-E4's. The sign-off command's routing check alone on it
+(``signoff run signoff/mxu_cluster.toml --only routing``, 320 s) passes
+6 of 6 items; on C10-E4 (SC3) it found the two breaks.
 
 2. Slew at the tile inputs
 ==========================
