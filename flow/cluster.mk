@@ -405,13 +405,17 @@ CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 # own views are written with them.
 TILE_HANDOFF     := $(TILE_DIR)/handoff
 TILE_VIEW_SLEWS  := 10 25 50 100 175 250 320
+# The constraints' early and late derates, which write_timing_model leaves
+# out of the views' checks (flow/view_derate.tcl)
+VIEW_DERATE      := 0.95 1.05
 
 .PHONY: tile-handoff-views
 tile-handoff-views: $(TILE_HANDOFF)/manifest.txt
-$(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/liberty_slew_tables.py
+$(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/liberty_slew_tables.py flow/view_derate.tcl
 	@mkdir -p $(TILE_HANDOFF)
 	@set -e; for corner in ss ff tt; do \
 	  $(VIEW_ENV) VIEW=$$corner VIEW_FILE=$(TILE_HANDOFF)/mxu_tile_$$corner.lib VIEW_SLEWS="$(TILE_VIEW_SLEWS)" \
+	    VIEW_DERATE="$(VIEW_DERATE)" \
 	    $(OPENROAD) flow/tile_handoff_view.tcl \
 	    > $(TILE_HANDOFF)/view_$$corner.log 2>&1 || { tail -n 5 $(TILE_HANDOFF)/view_$$corner.log; exit 1; }; \
 	  tail -n 1 $(TILE_HANDOFF)/view_$$corner.log; \
@@ -420,14 +424,14 @@ $(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/lib
 
 .PHONY: cluster-handoff
 cluster-handoff: $(CLUSTER_VIEWS)/manifest.txt
-$(CLUSTER_VIEWS)/manifest.txt: $(CLUSTER_DIR)/6_final.odb flow/cluster_handoff.tcl flow/liberty_slew_tables.py \
+$(CLUSTER_VIEWS)/manifest.txt: $(CLUSTER_DIR)/6_final.odb flow/cluster_handoff.tcl flow/liberty_slew_tables.py flow/view_derate.tcl \
                                $(TILE_HANDOFF)/manifest.txt
 	@mkdir -p $(CLUSTER_VIEWS)
 	@for view in lef ss ff tt; do \
 	  $(CLUSTER_LAYOUT_ENV) LIBS_SS="$(LIBS_SS) $(TILE_HANDOFF)/mxu_tile_ss.lib" \
 	    LIBS_FF="$(LIBS_FF) $(TILE_HANDOFF)/mxu_tile_ff.lib" \
 	    LIBS_TT="$(LIBS_TT) $(TILE_HANDOFF)/mxu_tile_tt.lib" VIEW=$$view \
-	    VIEW_SLEWS="$(TILE_VIEW_SLEWS)" PIN_MAX_TRANSITION=$(TILE_PIN_MAX_TRANSITION) \
+	    VIEW_SLEWS="$(TILE_VIEW_SLEWS)" PIN_MAX_TRANSITION=$(TILE_PIN_MAX_TRANSITION) VIEW_DERATE="$(VIEW_DERATE)" \
 	    $(TIME) -o $(CLUSTER_LOGS)/handoff_$$view.time $(OPENROAD) flow/cluster_handoff.tcl \
 	    2>&1 | tee $(CLUSTER_LOGS)/handoff_$$view.log > /dev/null; \
 	  echo "handoff_$$view: $$(cat $(CLUSTER_LOGS)/handoff_$$view.time)"; \

@@ -36,8 +36,9 @@ set ::clock_tree_built 1
 # set_input_transition. They are read without it: the clocks are ideal,
 # and the view is written once for each slew of VIEW_SLEWS (ps) at every
 # other input, then merged into setup and hold tables over the input
-# slew (flow/liberty_slew_tables.py) with the kit's limit on each input,
-# as the tile's hand-off views are.
+# slew (flow/liberty_slew_tables.py) with the kit's limit on each input
+# and the derates that write_timing_model leaves out, as the tile's
+# hand-off views are.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints $::env(SDC_FUNC)
@@ -47,6 +48,7 @@ rename sdc_set_driving_cell set_driving_cell
 set output $views/mxu_cluster_$view.lib
 set slews  $::env(VIEW_SLEWS)
 set inputs [all_inputs -no_clocks]
+
 set parts {}
 foreach slew $slews {
   set_input_transition $slew $inputs
@@ -54,6 +56,16 @@ foreach slew $slews {
   write_timing_model -library_name mxu_cluster_$view $part
   lappend parts $part
 }
+# What the view's checks lack of the derates (flow/view_derate.tcl), at
+# the middle of the slews. The searches come after the views are written:
+# run first, they left the views' delay arcs 5% slower (a tile view's
+# clk to scan_out, 12 ps), which the next level derates again.
+source flow/view_derate.tcl
+lassign $::env(VIEW_DERATE) early late
+set_input_transition [lindex $slews [expr {[llength $slews] / 2}]] $inputs
+set corrections [file rootname $output]_derate.tsv
+puts "derate corrections: [derate_corrections $corrections $early $late]"
+
 puts [exec python3 flow/liberty_slew_tables.py --max-transition $::env(PIN_MAX_TRANSITION) \
-  $output $slews {*}$parts]
+  --corrections $corrections $output $slews {*}$parts]
 file delete {*}$parts

@@ -13,9 +13,11 @@
 # line must be the same in all files; a difference there, or a check that
 # is not scalar, stops the merge. With --max-transition, every signal
 # input pin (not VDD or VSS) also gets that limit, which write_timing_model
-# leaves out.
+# leaves out. With --corrections, each setup and hold value also gets the
+# figure that flow/view_derate.tcl wrote for its pin, check and edge.
 #
-#   flow/liberty_slew_tables.py [--max-transition PS] OUTPUT SLEWS FILE...
+#   flow/liberty_slew_tables.py [--max-transition PS] [--corrections FILE]
+#                               OUTPUT SLEWS FILE...
 
 import re
 import sys
@@ -31,10 +33,22 @@ def fail(message):
 def main():
     args = sys.argv[1:]
     limit = None
-    if args[:1] == ["--max-transition"]:
+    corrections = None
+    while args[:1] in (["--max-transition"], ["--corrections"]):
         if len(args) < 2:
-            fail("--max-transition needs a value")
-        limit = float(args[1])
+            fail(f"{args[0]} needs a value")
+        if args[0] == "--max-transition":
+            limit = float(args[1])
+        else:
+            corrections = {}
+            for number, line in enumerate(open(args[1]).read().splitlines(), 1):
+                fields = line.split("\t")
+                if len(fields) != 4 or fields[1] not in ("setup_rising", "hold_rising") \
+                        or fields[2] not in ("rise", "fall"):
+                    fail(f"{args[1]}:{number} is not a correction: {line!r}")
+                corrections[(fields[0], fields[1], fields[2])] = float(fields[3])
+            if not corrections:
+                fail(f"{args[1]} holds no correction")
         args = args[2:]
     if len(args) < 3:
         fail("usage: liberty_slew_tables.py [--max-transition PS] OUTPUT 'SLEW ...' FILE ...")
@@ -56,8 +70,13 @@ def main():
     template_done = False
     lines = files[0]
     i = 0
+    pin = ""
+    corrected = 0
     while i < len(lines):
         line = lines[i]
+        named = re.match(r'^\s*pin\("([^"]+)"\)', line)
+        if named:
+            pin = named.group(1)
         match = re.match(r"^\s*timing_type\s*:\s*(\S+)\s*;", line)
         if match:
             timing_type = match.group(1)
@@ -74,6 +93,10 @@ def main():
                 if not value:
                     fail(f"line {i + 2} is not a single value: {lines_of[i + 1]!r}")
                 values.append(value.group(1))
+            if corrections is not None and (pin, timing_type, edge) in corrections:
+                add = corrections[(pin, timing_type, edge)]
+                values = [f"{float(value) + add:.5f}" for value in values]
+                corrected += 1
             out.append(f"{indent}{edge}_constraint({TEMPLATE}) {{")
             out.append(f'{indent}  index_1("{index}");')
             out.append(f'{indent}  values("{", ".join(values)}");')
@@ -124,7 +147,11 @@ def main():
         out = limited_out
     with open(output, "w") as handle:
         handle.write("\n".join(out))
+    if corrections is not None and corrected == 0:
+        fail("no constraint took a correction")
     note = f", max_transition {limit:g} on {limited} input pins" if limit is not None else ""
+    if corrections is not None:
+        note += f", derate added to {corrected} of them"
     print(f"PASS  {output}: {tables} setup and hold constraints as tables over {len(slews)} slews ({index} ps){note}")
 
 

@@ -5,7 +5,8 @@
 # As the flow's view (flow/cluster_views.tcl: one corner a session, the
 # final database and its parasitics, propagated clock, no driving cell on
 # clk, the kit's max_transition on every signal input), except that its
-# setup and hold checks are tables over the slew at the input. The flow's
+# setup and hold checks are tables over the slew at the input, with the
+# derates that write_timing_model leaves out added (flow/view_derate.tcl). The flow's
 # view holds single values, taken at the slew of a BUFx4 beside the pin,
 # while the tile's inputs see about 20 to 300 ps in the cluster: the
 # hand-off check of C4 and T2 read up to 80.8 ps more setup slack at the
@@ -41,6 +42,7 @@ read_spef [file rootname $source].spef
 set_propagated_clock [all_clocks]
 
 set inputs [all_inputs -no_clocks]
+
 set parts {}
 foreach slew $slews {
   set_input_transition $slew $inputs
@@ -48,6 +50,16 @@ foreach slew $slews {
   write_timing_model -library_name mxu_tile_$view $part
   lappend parts $part
 }
+# What the view's checks lack of the derates (flow/view_derate.tcl), at
+# the middle of the slews. The searches come after the views are written:
+# run first, they left the views' delay arcs 5% slower (a tile view's
+# clk to scan_out, 12 ps), which the next level derates again.
+source flow/view_derate.tcl
+lassign $::env(VIEW_DERATE) early late
+set_input_transition [lindex $slews [expr {[llength $slews] / 2}]] $inputs
+set corrections [file rootname $output]_derate.tsv
+puts "derate corrections: [derate_corrections $corrections $early $late]"
+
 puts [exec python3 flow/liberty_slew_tables.py --max-transition $::env(TILE_PIN_MAX_TRANSITION) \
-  $output $slews {*}$parts]
+  --corrections $corrections $output $slews {*}$parts]
 file delete {*}$parts

@@ -144,26 +144,32 @@ One value at the slowest edge of the sixteen instances      77.5 ps         ``sc
 Same, fastest edge in the FF view                           77.5 ps         ``scan_in[40]``, SS hold
 Tables over seven input slews, 10 to 320 ps                 24.3 ps         ``scan_in[25]``, SS hold
 Same, with the derates taken out of both sessions           11.8 ps         ``scan_out[48]``, SS hold
+Tables, with the checks' derate added (the hand-off views)  11.2 ps         ``scan_out[48]``, SS early
 ==========================================================  ==============  ========================
 
 The hand-off views now take the tables (``flow/tile_handoff_view.tcl``,
-``flow/liberty_slew_tables.py``). The rest of the gap has two causes,
-both still open:
+``flow/liberty_slew_tables.py``), with two more findings:
 
 - ``write_timing_model`` ignores ``set_timing_derate``: the view of one
-  session came out byte for byte the same with and without the 5%
-  derates. Flat timing derates the tile's own clock and data paths, the
-  view does not, so the view reads both setup and hold a few percent of
-  the tile's internal delays better (about 15 of the 24.3 ps). The
-  cluster's own Liberty views are written the same way and carry no
-  derate on the cluster's internal paths either.
-- The clock-to-output arcs of ``scan_out`` differ by up to 11.8 ps even
-  without derates; the likely causes, not yet checked, are the ideal
-  clock edge at the view's ``clk`` against the tree's slew in the
-  cluster, and the lumped load of the view against the routed wire.
+  fresh session came out byte for byte the same with and without the 5%
+  derates. Flat timing derates the tile's own clock and data paths, so a
+  view reads both setup and hold better by the derate's share of them.
+  ``flow/view_derate.tcl`` now finds, for each input, edge and check,
+  the worst path's data arrival and capture clock delay and adds what
+  the derates take (13 to 25 ps on the tile's inputs at SS); the scan
+  inputs then agree with flat timing to within 8.6 ps (SS hold at
+  ``scan_in[96]``). The cluster's own views take the same correction.
+  Run before the views were written, those searches left the views'
+  delay arcs 5% slower (``clk`` to ``scan_out``, 12 ps), which the next
+  level derates again, so they run after the writes.
+- The clock-to-output arcs of ``scan_out`` still differ by up to
+  11.2 ps at SS on the early side (``scan_out[48]``), 6.3 ps on the late
+  side. A view has one delay table a pin for both its early and its
+  late arrival, while flat timing takes each side's own path; this is
+  the likely cause, not yet checked.
 
-The hand-off check's tolerance stays 8 ps, so it fails until both are
-fixed at the writer.
+The hand-off check's tolerance stays 8 ps, so it fails until the
+clock-to-output gap is fixed at the writer.
 
 ``flow/liberty_slew_tables.py`` stops on files of different length
 (seen with a view and a copy that had one line more).
