@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# cluster_final_timing.tcl : last setup repair and final reports
+# cluster_final_timing.tcl : last setup repair
 # ---------------------------------------------------------------
 
 # Reads the finished cluster and its extracted wires. Setup misses left
@@ -97,39 +97,9 @@ if {$swapped_cells > 0} {
   write_verilog -remove_cells $physical $build/6_final.v
 }
 
-# ---------------------------------------------------------------
-# Reports
-# ---------------------------------------------------------------
-
-set paths $reports/6_final_setup.txt
-report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $paths
-set paths $reports/6_final_hold.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $paths
-report_clock_latency -include_internal_latency > $reports/6_final_clock.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_checks.txt
-
-set lines {}
-foreach corner {ss ff} {
-  lappend lines \
-    [format "%-34s %10.1f ps" "setup WNS at [string toupper $corner]" [worst_slack -max -corner $corner]] \
-    [format "%-34s %10.1f ps" "setup TNS at [string toupper $corner]" [total_negative_slack -max -corner $corner]] \
-    [format "%-34s %10.1f ps" "hold WNS at [string toupper $corner]" [worst_slack -min -corner $corner]]
-}
-set counts [cell_counts]
-lappend lines [format "%-34s %10d" "SLVT cells" [dict get $counts SLVT]]
-lappend lines [format "%-34s %10d" "cells swapped to SLVT at finish" $swapped_cells]
-lappend lines [format "%-34s %10.1f ps" "setup WNS at SS before the swap" [lindex $before 0]]
-set summary [join $lines \n]
-set report [open $reports/6_final_summary.txt w]
-puts $report $summary
-close $report
-puts $summary
-report_design_area
-
-save_image -width 1600 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  $reports/6_final.png
+# The reports come from a fresh session (flow/cluster_final_report.tcl):
+# after the swaps of run MS1, this session read -1232.8 ps of setup at SS
+# where a fresh one on the written database reads +4.7 ps
+set file [open $reports/6_final_swap.txt w]
+puts $file [list $swapped_cells [lindex $before 0]]
+close $file
