@@ -17,17 +17,16 @@ as a macro, feeds its AXI4-Stream ports from a neighbouring partition,
 chains the register rings of all its clusters, and supplies power on M9
 only. Everything below applies to each copy alike.
 
-The cluster is not signed off (section 11). Figures marked ``[c]`` are
-current figures of the named run and will change with the closure runs
-now under way. Every other figure is fixed by the specification, the
-interface document or the frozen floorplan. Times are at SS (0.63 V,
-100 C) for setup and at FF (0.77 V, 0 C) for hold, with the 5% early and
-late derates and 30 ps (setup) and 8 ps (hold) of clock uncertainty,
-unless stated otherwise. Runs are named as in the run records, and
-"hand-off check" names the sessions of ``flow/handoff_sdc.tcl`` and
-``scripts/handoff_check.tcl`` on the databases of runs T2 and C4, whose
-worst slacks equal those of sign-off runs ST3 and SC1 in every mode and
-corner.
+The cluster and its tile are signed off (run MS1: sign-off runs SC4
+and ST7, one ``make signoff`` from a clean checkout of commit
+``5e0c948``); section 11 lists what stays open. Figures name the run
+that gave them; those of the final database come from MS1's build, and
+the port tables of section 4.3 from the hand-off SDC sessions on it.
+Every other figure is fixed by the specification, the interface document
+or the frozen floorplan. Times are at SS (0.63 V, 100 C) for setup and
+at FF (0.77 V, 0 C) for hold, with the 5% early and late derates and
+30 ps (setup) and 8 ps (hold) of clock uncertainty, unless stated
+otherwise. Runs are named as in the run records.
 
 2 Pin map
 =========
@@ -372,39 +371,49 @@ been derived.
 10 Views and corners
 ====================
 
-The hand-off views of each level are listed below. Each Liberty view is
-written for one corner in a session of its own, from the routed
-database and its extracted parasitics, in function mode with ``scan_en``
-left free and with no driving cell on the clock pin.
+``make handoff`` builds the views below from the final databases of both
+levels into ``build/handoff/`` (run MS1's build, commit ``cda98de`` for
+the view writers). Each Liberty view is written for one corner in a
+session of its own, from the routed database and its extracted
+parasitics, in function mode with ``scan_en`` left free and with no
+driving cell on any input.
 
 =====================================  ============================================
 File                                   Contents
 =====================================  ============================================
-``mxu_cluster.lef``                    abstract, pins and obstructions (C4 [c])
+``mxu_cluster.lef``                    abstract, pins and obstructions
 ``mxu_cluster_ss.lib``, ``_tt``,       timing views at SS, TT (0.70 V, 25 C) and
-``_ff``                                FF, tiles by their own views (C4 [c])
+``_ff``                                FF, the tiles timed by their own views
 ``mxu_cluster.MODE.CORNER.sdc``        hand-off constraints, func and shift at SS
                                        and FF, plain numbers (section 4.2)
-``6_final.v``, ``6_final.spef``        final netlist without fill and tap cells,
-                                       extracted parasitics, one set for all
-                                       corners (C4 [c])
-``6_final.gds``                        stream with the tiles' own (C4 [c])
-``mxu_tile.lef``, ``mxu_tile_*.lib``   abstract and timing views of the tile (T2)
+``mxu_cluster_ss.spef``, ``_ff``       extracted parasitics; ASAP7 has one rule
+                                       set, so both files are the same extraction
+``6_final.v``, ``6_final.gds``         final netlist without fill and tap cells,
+                                       stream with the tiles' own
+``mxu_tile.*``                         the same set for the tile
 =====================================  ============================================
 
 The Liberty views list ``VDD`` and ``VSS`` as input pins without timing,
-not as supply pins, as the timing model writer leaves them. Their setup
-and hold checks are single values that do not depend on the slew at the
-pin. Timed with the tile's views and timed flat with the tile netlist
-and parasitics, the cluster's ports agree to within 0.1 ps, except the
-ports of the scan chains that pass through the tiles. There the views
-are optimistic by up to 80.8 ps of setup slack at ``scan_in`` (SS),
-where the cluster brings a slew of about 300 ps to the tile pin, and by
-up to 28.1 ps of hold slack at ``scan_out`` (SS) and 13.6 ps at
-``scan_in`` (FF), where the flat netlist leaves 0.5 ps (C4 and T2,
-hand-off check [c]). The cluster's views inherit this on its scan
-ports, so chip-level timing of the scan ports should use the flat
-netlists.
+not as supply pins, as the timing model writer leaves them. Three things
+set them apart from the writer's own output (``flow/tile_handoff_view.tcl``,
+``flow/cluster_handoff.tcl``, ``flow/liberty_slew_tables.py``,
+``flow/view_derate.tcl``):
+
+- Setup and hold at each input are tables over the input slew, from
+  views written at 10, 25, 50, 100, 175, 250 and 320 ps, since the
+  writer gives a single value taken at one slew.
+- Each setup and hold value carries the 5% derates, which the writer
+  leaves out: for each input, edge and check, the worst path's data and
+  clock delays give what the derates add.
+- Every signal input carries the kit's ``max_transition`` of 320 ps,
+  the limit of the cells behind it, which the writer does not write.
+
+Delay arcs from the clocks to the outputs hold one table for both the
+early and the late side and carry no derate, so a chip-level session
+must apply its own derates to them, as it does to any cell.
+
+The hand-off check times the cluster's ports with the tiles' views and
+again flat with the tiles' netlist and parasitics. HANDOFF_RESULT
 
 11 What is not signed off
 =========================

@@ -61,4 +61,8 @@ F2      both, flat   sign-off views  +3.8      0.0        +4.7      n/a        n
 C10-E5  mxu_cluster  ECO stopped     n/a       n/a        n/a       n/a        0      387 x 421 um  ``cluster_signoff_ms1.rst``
 C10-E6  mxu_cluster  ECO, finish     +18.7     0.0        +5.1      n/a        0      387 x 421 um  ``cluster_signoff_ms1.rst``
 C11-P   mxu_cluster  global route    -22.2     -22.2      +1.9      0          n/a    387 x 421 um  ``cluster_signoff_ms1.rst``
+MS1     both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_signoff_ms1.rst``
+ST7     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_signoff_ms1.rst``
+C11     mxu_cluster  routed, finish  +4.1      0.0        +3.5      0          0      387 x 421 um  ``cluster_signoff_ms1.rst``
+SC4     mxu_cluster  sign-off PASS   +4.7      0.0        +3.5      n/a        0      387 x 421 um  ``cluster_signoff_ms1.rst``
 ======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

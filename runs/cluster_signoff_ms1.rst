@@ -156,7 +156,8 @@ The hand-off views now take the tables (``flow/tile_handoff_view.tcl``,
   view reads both setup and hold better by the derate's share of them.
   ``flow/view_derate.tcl`` now finds, for each input, edge and check,
   the worst path's data arrival and capture clock delay and adds what
-  the derates take (13 to 25 ps on the tile's inputs at SS); the scan
+  the derates take (11.3 to 26.3 ps on the tile's inputs at SS, 7.0 to
+  15.4 ps at FF); the scan
   inputs then agree with flat timing to within 8.6 ps (SS hold at
   ``scan_in[96]``). The cluster's own views take the same correction.
   Run before the views were written, those searches left the views'
@@ -175,3 +176,85 @@ clock-to-output gap is fixed at the writer.
 (seen with a view and a copy that had one line more).
 ``scripts/integration_figures.py`` stops on a missing report (seen with
 a folder that does not exist).
+
+4. make signoff from a clean checkout, run MS1
+==============================================
+
+``make signoff SIGNOFF_JOBS=12`` on a clean clone of commit ``5e0c948``
+with an empty build folder (``build`` a link to a new folder), this
+machine (15 cores, 47 GB). The tile's flow ran on eight threads and the
+cluster's on twelve, the tile's sign-off on two cores beside the
+cluster's flow and the cluster's sign-off on twelve. Three earlier
+starts of the same run (commits ``53cf507``, ``670c3d7``, ``2f83670``)
+were stopped in the tile's flow, each when the preview C11-P or C10-E5
+found a stop that the next commit fixed.
+
+=====================================  =====================  ===========================================
+Step                                   Start to end (UTC)     Result
+=====================================  =====================  ===========================================
+Tile flow to GDS and views             04:10:50 to 05:37:18   as T4: +1.3 ps setup at SS, +4.7 ps hold
+                                                              at FF, clock 206.7 ps and 31.4 ps at SS;
+                                                              the route repeats T4's marker counts pass
+                                                              for pass (75 min, with other runs beside
+                                                              it)
+Tile sign-off (ST7), two cores         05:37:18 to 06:14:43   SIGNOFF PASS, 26 passed
+Cluster flow to GDS (C11), twelve      05:37:18 to 07:18:28   see below
+threads
+Cluster sign-off (SC4), twelve cores   07:18:28 to 07:49:50   SIGNOFF PASS, 28 passed
+Own checks and their bad inputs        07:49:50 to            see section 5
+=====================================  =====================  ===========================================
+
+The lock check reads "not applicable" in both sign-off runs, since a
+clean clone outside the working folder has no locked limits beside it;
+the limits themselves are in ``signoff/`` and were judged (``goals``
+passes). ``runs/signoff.csv`` is the one that MS1's ``--record`` wrote.
+
+C11, the cluster's stages:
+
+=====================================  ============  =================================================
+Stage                                  Time          Figures
+=====================================  ============  =================================================
+Synthesis to placement                 7 min         as C11-P
+Clock tree                             7 min         as C11-P
+Global route and repair                9 min         -22.2 ps setup at SS, +1.9 ps hold at FF, no
+                                                     overflow (as C11-P)
+Detailed route                         33 min        no marker after 33 passes, 29.6 GB
+ECO, function pass                     23 min        routed: +30.0 ps setup at SS, -11.8 ps hold at
+                                                     FF, 161 slew misses; 1,404 hold and 75 slew
+                                                     buffers and the ``test_mode`` chain (1,495
+                                                     cells), 14,226 nets routed again, no marker
+                                                     after 25 passes
+ECO, shift pass                        18 min        -24.5 ps hold at FF to +7.4 ps, 16 cells, no
+                                                     marker
+Finish, SLVT swap, GDS                 3 min         ten cells swapped, -42.5 ps setup at SS before
+=====================================  ============  =================================================
+
+The finish's own report read -1232.8 ps of setup at SS after the swaps,
+in the session that made them; a fresh session on the written database
+and parasitics (``flow/cluster_final_report.tcl``, now the flow's last
+step, commit ``2f0bced``) reads +4.1 ps of setup at SS and +3.5 ps of
+hold at FF, and sign-off agrees (below). The database is the same either
+way, since the report writes nothing back.
+
+SC4, from the sign-off command's report (commit ``5e0c948``):
+
+=============================  ========================================================================
+Check                          Figure
+=============================  ========================================================================
+Setup, function, SS            +4.7 ps, ``m_res_tready`` to ``u_result_drain.u_port_gate.u_icg/ENA``
+Hold, function, FF             +3.5 ps, ``g_wgt[1].u_wgt_ingress.g_slot[3].beat[192]_reg`` to
+                               ``g_wgt[1].u_wgt_ingress.wgt_data[192]_reg/D``
+Hold, function, SS             +25.2 ps
+Setup, shift, SS               +229.9 ps (ring register to sequencer, ``max_delay``)
+Slew (electrical)              0 pins over; worst 280.7 ps at ``u_tile_r1_c3/act_data[246]`` (limit
+                               320 ps, now read from the tile's view)
+Clock-pin slew, TT             42.4 ps (limit 60 ps)
+Port skew, ``clk``, SS         43.3 ps (limit 47.15 ps)
+Static drop                    VDD 1.17%, VSS 1.33% (share 2.25%)
+Power, TT                      140.68 mW
+DRC, LVS, routing              0 markers, 0 shorts, 0 opens, 0 routing violations
+=============================  ========================================================================
+
+.. image:: img/cluster_route_c11.png
+   :width: 240
+   :alt: routed cluster, run C11
