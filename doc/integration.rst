@@ -85,30 +85,32 @@ flip-flops hang on taps delayed to the tiles' mean arrival
 =================================================  ===========  ===========  =========
 Figure                                             SS (ps)      FF (ps)      Run
 =================================================  ===========  ===========  =========
-``clk``, mean arrival at the top's flip-flops      571.4 [c]    388.6 [c]    SC1
-``clk``, latest flip-flop of the domain, tiles in  566.6 [c]    426.4 [c]    F2
-``clk``, skew across the domain, tiles in          86.7 [c]     74.5 [c]     F2
-``ring_clk``, mean arrival at the ring's           82.7 [c]     50.1 [c]     SC1
-flip-flops
+``clk``, mean arrival at the port registers        496.5        363.4        SC4
+``clk``, latest flip-flop of the domain, tiles in  555.6        412.8        F3
+``clk``, skew across the domain, tiles in          111.9        90.1         F3
+``ring_clk``, mean arrival at the port registers   71.6         46.7         SC4
 =================================================  ===========  ===========  =========
 
-The mean arrivals are read with the derates. The latest flip-flop and
-the skew are read without them, as the specification (section 9) reads
-its limits of 595 ps and 100 ps, which F2 meets (F1 missed both).
+The mean arrivals are those of the sign-off command's port-skew check.
+The latest flip-flop and the skew are read without derates, as the
+specification (section 9) reads its limits of 595 ps and 100 ps. F3
+meets the insertion limit and misses the skew limit (section 11); the
+earliest register of the domain is a port register of the activation
+ingress at 443.7 ps at SS.
 
 The port budgets of section 4 count from the mean arrival, so the
 partition that drives the activation and weight streams and takes the
 results (the SRAM partition) must clock the registers at its end of
 these ports at the cluster's mean arrival: ``clk`` at the cluster pin
-plus 571.4 ps at SS and plus 388.6 ps at FF [c] (SC1), at both corners.
-Each picosecond by which that partition's registers are clocked later
-is taken from the setup budget of the cluster's inputs that it drives
-(``s_act*`` and ``s_wgt*`` data, tvalid and tlast, ``m_res_tready``) and
-from the hold margin of the outputs that it takes (``m_res*``, every
-tready). Each picosecond earlier is taken from the hold margin of those
-inputs and from the setup budget of those outputs. The hand-off SDC
-gives the arrival as two numbers for each corner, early for hold and
-late for setup (section 4.2).
+plus about 496.5 ps at SS and 363.4 ps at FF (SC4). Each picosecond by
+which that partition's registers are clocked later is taken from the
+setup budget of the cluster's inputs that it drives (``s_act*`` and
+``s_wgt*`` data, tvalid and tlast, ``m_res_tready``) and from the hold
+margin of the outputs that it takes (``m_res*``, every tready). Each
+picosecond earlier is taken from the hold margin of those inputs and
+from the setup budget of those outputs. The hand-off SDC gives the
+arrival as two numbers for each corner, early for hold and late for
+setup (section 4.2).
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing
 between them inside the cluster is bounded to 943 ps and has no hold
@@ -330,14 +332,14 @@ straps at these sites.
 =====  ==============================  ======  ==============================
 Rail   Sites (um)                      Sites   Average current per site
 =====  ==============================  ======  ==============================
-VDD    x = 25 + 50i, y = 25 + 50j,     64      2.9 mA [c]
+VDD    x = 25 + 50i, y = 25 + 50j,     64      3.1 mA
        i and j from 0 to 7
-VSS    x = 50 + 50i, y = 50 + 50j,     56      3.3 mA [c]
+VSS    x = 50 + 50i, y = 50 + 50j,     56      3.6 mA
        i from 0 to 6, j from 0 to 7
 =====  ==============================  ======  ==============================
 
-The currents share the cluster's 131.3 mW at the bench workload at TT
-(0.70 V, 187.5 mA a rail) evenly among the sites (SC1 [c]). The peak
+The currents share the cluster's 140.68 mW at the bench workload at TT
+(0.70 V, 201.0 mA a rail) evenly among the sites (SC4). The peak
 current of a site was not analysed.
 
 8.2 Static drop
@@ -348,9 +350,10 @@ as 0.75% inside the tile and 2.25% from the supply points to the tile
 pins and to the cluster's own rails. The whole 3% is thus counted from
 the supply points, and none of it is left to the chip. The chip must
 hold every supply point at the supply voltage, and any drop in its
-package, bumps or grid is its own. The current figures use 1.16% of the
-cluster's share (8.09 mV at 0.70 V, SC1 [c]) and 0.205% of the tile's
-(ST3 [c]). The rest of the two shares is not allotted to the chip.
+package, bumps or grid is its own. The current figures use 1.17% (VDD,
+8.18 mV at 0.70 V) and 1.33% (VSS, 9.32 mV) of the cluster's share
+(SC4) and 0.185% of the tile's (ST7). The rest of the two shares is not
+allotted to the chip.
 
 9 Routing above and around the cluster
 ======================================
@@ -413,25 +416,34 @@ early and the late side and carry no derate, so a chip-level session
 must apply its own derates to them, as it does to any cell.
 
 The hand-off check times the cluster's ports with the tiles' views and
-again flat with the tiles' netlist and parasitics. HANDOFF_RESULT
+again flat with the tiles' netlist and parasitics, from the same written
+SDC (run MS1's hand-off, ``build/own_checks/handoff/views_against_flat.txt``).
+Only the scan ports of the chains through the tiles differ, since no
+other port reaches a tile without a register between. There the views
+differ from flat timing by up to 8.5 ps at ``scan_in`` (hold at SS) and
+11.2 ps at ``scan_out`` (the early side at SS, where a view holds one
+delay table for both sides), against the check's tolerance of 8 ps;
+every other port agrees to within 0.1 ps. The abstracts and netlists of
+both levels load into a fresh OpenROAD session with the kit's
+technology LEF, and their pins agree (same check).
 
 11 What is not signed off
 =========================
 
-The items below stand open, each with its run. The first is the
-project's one pending sign-off item. The tile is signed off (ST5, and
-ST6 on the same flow rebuilt); the cluster's sign-off run SC3 passes 28
-of its 29 checks, DRC, LVS, slack in both modes and the clock checks
-among them.
+Both levels pass sign-off (SC4, ST7). The items below are open, each
+with its run; they stand in ``signoff/pending`` as the project's own
+rows.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Cluster routing check                       two spacing breaks beside the tile
-                                            driver net ``clock_tile_r0_c1_net``
-                                            (SC3 [c])
-Hand-off views from a signed-off cluster    the views and SDC of section 10 come
-                                            from earlier runs (C4, T2)
-Scan ports of the tile views                section 10 (hand-off check [c])
+Flat setup at SS, function mode             -10.6 ps on three paths from input ports
+                                            to clock-gate enables (``m_res_tready``,
+                                            ``s_wgt0_tvalid``), +4.7 ps in sign-off
+                                            with the tiles' views (F3, SC4)
+Skew across the ``clk`` domain              111.9 ps at SS flat against 100 ps, between
+                                            the cluster's own port registers (F3)
+Views against flat timing                   8.5 ps at ``scan_in``, 11.2 ps at
+                                            ``scan_out`` against 8 ps (section 10)
 Abutment, chip-level spacing and bumps      not analysed
 ==========================================  ==========================================

@@ -505,13 +505,20 @@ Whole domain, flat, routed, final          546.5 ps    87.0 ps     F2-f (T4,
 netlists with the flow's extraction                                C10)
 Whole domain, flat, sign-off netlists and  566.6 ps    86.7 ps     F2 (ST6,
 parasitics                                                         SC3)
+Cluster rebuilt with the tiles' input      555.6 ps    111.9 ps    F3 (ST7,
+slew limits, flat, sign-off netlists                               SC4)
 =========================================  ==========  ==========  =============
 
 In F2 the latest flip-flop is a top register of the weight ingress
 (``g_wgt[3].u_wgt_ingress.wgt_data[90]_reg``), the earliest a register
 of the result drain (``u_result_drain.m_res_tdata[98]_reg``, 479.9 ps);
 at FF the figures are 426.4 ps and 74.5 ps. F2-f, on the same layout
-before its last ECO run, read 20 ps less at both ends.
+before its last ECO run, read 20 ps less at both ends. In F3 the latest flip-flop is again a top register of the
+weight ingress (``g_wgt[0].u_wgt_ingress.wgt_data[0]_reg``), and the
+earliest a port register of the activation ingress
+(``g_act[2].u_act_ingress.act_data[162]_reg``, 443.7 ps), so the skew
+misses its 100 ps by 11.9 ps; at FF the figures are 412.8 ps and
+90.1 ps.
 
 10 Power grid
 =============

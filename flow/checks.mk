@@ -193,9 +193,11 @@ check-vt-bad: $(OWN_BAD)/mxu_tile.v
 check-gated:
 	GATED_INPUT=$(CHECK_TILE_NETLIST) $(OPENROAD) scripts/gated_share.tcl
 
-# The tile netlist with plane-file entry 3 clocked straight from clk
+# The tile netlist with plane-file entry 3 clocked straight from clk: its
+# flip-flops hang on the gate's output or on the leaves of its tree
+# (clknet_leaf_N_u_plane_file.g_entry[3].clk_entry since run T4)
 check-gated-bad: $(OWN_BAD)/mxu_tile.v
-	sed 's/\.CLK(\\u_plane_file\.g_entry\[3\]\.clk_entry )/.CLK(clk)/' \
+	sed -E 's/\.CLK\(\\(clknet_leaf_[0-9]+_)?u_plane_file\.g_entry\[3\]\.clk_entry \)/.CLK(clk)/' \
 	  $(OWN_BAD)/mxu_tile.v > $(OWN_BAD)/mxu_tile_ungated.v
 	! cmp -s $(OWN_BAD)/mxu_tile.v $(OWN_BAD)/mxu_tile_ungated.v
 	$(call expect_miss,GATED_INPUT=$(OWN_BAD)/mxu_tile_ungated.v $(OPENROAD) scripts/gated_share.tcl,$(OWN_BAD)/gated.log)
@@ -240,6 +242,12 @@ check-handshake:
 define HANDSHAKE_BAD_TCL
 read_db $(CHECK_CLUSTER_DB)
 set block [ord::get_db_block]
+
+# The ECO stage leaves nets held (dont_touch), which stops the edit
+# (ODB-0375, run MS1)
+foreach net [$$block getNets] {
+  $$net setDoNotTouch 0
+}
 
 set port [$$block findBTerm s_act0_tready]
 set register_net [$$port getNet]

@@ -258,3 +258,70 @@ DRC, LVS, routing              0 markers, 0 shorts, 0 opens, 0 routing violation
 .. image:: img/cluster_route_c11.png
    :width: 240
    :alt: routed cluster, run C11
+
+5. Own checks of MS1 and the hand-off
+=====================================
+
+``make check-own`` and ``make check-own-bad``, the last steps of MS1, on
+the sign-off netlists and parasitics of ST7 and SC4:
+
+==================================================  ===============================================
+Check                                               Result
+==================================================  ===============================================
+Scan shift, tile                                    pass: 7 chains, 6,483 flip-flops, 926 to 927
+Scan shift, cluster (tiles by their netlist)        pass: 123 chains, 112,734 flip-flops, 213 to 927
+Reset order and four-state check                    pass: both orders, 0 unknown control outputs
+Flat timing F3, SS, function                        fail: setup -10.6 ps (TNS -25.9 ps), hold
+                                                    +21.5 ps, insertion 555.6 ps, skew 111.9 ps
+Flat timing F3, SS, shift                           fail on the skew alone: setup +229.8 ps, hold
+                                                    +21.5 ps
+Flat timing F3, FF, function                        pass: setup +166.9 ps, hold +3.5 ps, insertion
+                                                    412.8 ps, skew 90.1 ps
+Flat timing F3, FF, shift                           pass: setup +529.8 ps, hold +3.5 ps
+SLVT share                                          pass: tile 3.5% (1,013 of 28,810), cluster top
+                                                    1.6% (688 of 43,400)
+Clock-gated share                                   pass: 100% (3,808 of 3,808)
+Cluster floorplan                                   pass: channels 10.368 to 10.800 um
+Handshake outputs straight from registers           pass: 11 outputs
+Bad inputs: scan, reset, flat timing, SLVT, floor-  rejected, each with exit code 1
+plan
+Bad inputs: gated share, handshake                  not made in MS1: their generators matched
+                                                    names of older layouts (the gate's tree
+                                                    leaves since T4; the ECO's held nets); both
+                                                    fixed after MS1 and then rejected on MS1's
+                                                    build
+==================================================  ===============================================
+
+F3's setup misses are three paths from input ports to clock-gate
+enables: ``m_res_tready`` to ``u_result_drain.u_port_gate.u_icg``
+(-10.6 ps) and ``s_wgt0_tvalid`` to the gates of slots 3 and 1 of weight
+ingress 0 (-9.6 and -3.7 ps); sign-off with the tiles' views reads
++4.7 ps on the first. F2 on C10 read +3.8 ps flat against SC3's
++18.4 ps, so flat timing of these input paths reads about 15 ps below
+sign-off on both layouts; why, was not found in this session. The skew
+is between the cluster's own port registers, the earliest a register of
+activation ingress 2 at 443.7 ps, the latest one of weight ingress 0 at
+555.6 ps; sign-off's port-skew check, which holds each port register to
+47.15 ps of the mean, passes (43.3 ps).
+
+``make handoff`` in a clone of commit ``cda98de`` over MS1's build
+(no stage ran again; 07:25 to 08:13) wrote the views of both levels,
+the stand-alone SDCs (each timed against the project's constraints:
+largest difference 0.001 ps at both levels, both modes and both
+corners) and ``doc/integration_figures.rst``. Its check:
+
+- the abstracts and netlists of both levels load into a fresh session
+  with the kit's technology LEF, every port is a pin, directions agree,
+  and each Liberty view holds the block's 2,601 (cluster) or 839 (tile)
+  pins: pass;
+- the cluster timed with the tiles' hand-off views against flat timing:
+  every port but the scan ports through the tiles agrees to within
+  0.1 ps; ``scan_in`` differs by up to 8.5 ps (hold at SS,
+  ``scan_in[104]``) and ``scan_out`` by up to 11.2 ps (the early side at
+  SS, ``scan_out[48]``), against the 8 ps tolerance: fail;
+- its bad input, the cluster abstract without ``m_res_tvalid``, was
+  rejected (run after the hand-off, on the same build).
+
+``make signoff`` ended after 256 minutes with two failed steps,
+``own-checks`` (flat timing F3) and ``own-checks-bad`` (the two
+generators above).
