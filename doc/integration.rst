@@ -271,8 +271,8 @@ link's shortest delay, or add delay on the link.
 
 Each tile has 7 chains and the cluster's own logic has 10 chains on
 ``clk`` and one on ``ring_clk``, 123 chains in all, each of at most
-1,000 flip-flops. The longest holds 927 (check-scan of commit
-``20083e9``). Chains invert, since the scan flip-flop has only an
+1,000 flip-flops. The longest holds 927 (scan shift check of run
+MS1). Chains invert, since the scan flip-flop has only an
 inverted output. The bits of ``scan_in`` and ``scan_out`` map to the
 chains as the table shows (interface, section 6).
 
