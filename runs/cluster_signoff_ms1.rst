@@ -184,10 +184,10 @@ a folder that does not exist).
 with an empty build folder (``build`` a link to a new folder), this
 machine (15 cores, 47 GB). The tile's flow ran on eight threads and the
 cluster's on twelve, the tile's sign-off on two cores beside the
-cluster's flow and the cluster's sign-off on twelve. Three earlier
-starts of the same run (commits ``53cf507``, ``670c3d7``, ``2f83670``)
-were stopped in the tile's flow, each when the preview C11-P or C10-E5
-found a stop that the next commit fixed.
+cluster's flow and the cluster's sign-off on twelve. Four earlier
+starts of the same run (commits ``53cf507``, ``670c3d7``, ``2f83670``,
+``369b736``) were stopped in the tile's flow, each when the preview
+C11-P or C10-E5 found a stop that the next commit fixed.
 
 =====================================  =====================  ===========================================
 Step                                   Start to end (UTC)     Result
@@ -201,7 +201,7 @@ Tile sign-off (ST7), two cores         05:37:18 to 06:14:43   SIGNOFF PASS, 26 p
 Cluster flow to GDS (C11), twelve      05:37:18 to 07:18:28   see below
 threads
 Cluster sign-off (SC4), twelve cores   07:18:28 to 07:49:50   SIGNOFF PASS, 28 passed
-Own checks and their bad inputs        07:49:50 to            see section 5
+Own checks and their bad inputs        07:49:50 to 08:27      see section 5
 =====================================  =====================  ===========================================
 
 The lock check reads "not applicable" in both sign-off runs, since a
