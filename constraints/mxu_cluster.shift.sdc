@@ -44,8 +44,17 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set compute [at_mean_arrival clk]
-set ring    [at_mean_arrival ring_clk]
+# Sign-off reads the tiles by their views and counts only the cluster's
+# own registers into the mean. Flat timing reads the tiles as netlists,
+# whose flip-flops the helper would count too; it finds the reference
+# over the cluster's own registers in the same way and passes it here.
+if {[info exists flat_port_reference]} {
+  set compute [dict get $flat_port_reference clk]
+  set ring    [dict get $flat_port_reference ring_clk]
+} else {
+  set compute [at_mean_arrival clk]
+  set ring    [at_mean_arrival ring_clk]
+}
 
 # The tester takes half of the shift period at every port
 set tester 5000

@@ -441,10 +441,18 @@ south strip and north up the middle channel to the centre of the grid.
 From there an H-tree in the channels reaches the four quadrant centres.
 Each quadrant centre drives one buffer per tile in the vertical channel
 beside the tile, level with its centre, and that buffer drives the tile's
-centre clock pin. The spine runs on M7 and M6 at 0.16 um, the first width
-of the kit's width table above the minimum (the deck forbids even
-multiples of the minimum width), and its repeaters stand at most 200 um
-apart. Its buffers, the tiles' drivers, the taps and every tree buffer
+centre clock pin. The spine's nets carry a non-default rule of 0.16 um
+on M6 and M7, the first width of the kit's width table above the minimum
+(the deck forbids even multiples of the minimum width), and its repeaters
+stand at most 200 um apart. Clock nets may route from M4 up, and the
+router lays the trunk and the H-tree on M4 and M5 at their minimum width,
+where the rule sets no width; only short runs of the tiles' drivers take
+M6 and M7 at 0.16 um (run MS1's final layout: 191.9 um of
+``clock_trunk_0_net`` on M4). Extracted, that wire has 18.5 ohm and
+0.109 fF a micrometre, and the clock tree stage and the global route time
+the spine with those figures. A global route with clock nets held to M6
+and M7 put the spine there, with 25 overflows on those layers (run G1, on
+MS1's clock tree); that route was not taken further. Its buffers, the tiles' drivers, the taps and every tree buffer
 and clock gate at both levels are SLVT cells, which are under 2% of the
 cells against the 32% SLVT limit. The top's own flip-flops hang on taps
 delayed to the tiles' mean arrival. Port budgets count from the mean clock

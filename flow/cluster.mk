@@ -114,10 +114,15 @@ CLUSTER_SPINE_WIDTH := 0.16
 # time, each worth about the step (ps) at SS, up to the limit per tap.
 CLUSTER_CLOCK_MIN_LAYER   := M4
 
-# The spine's 0.16 um wire on M6 and M7 (kohm/um and fF/um): a fifth of
-# the resistance of the kit's average for the two layers, 40% more
-# capacitance
-CLUSTER_SPINE_RC          := 0.0024 0.226
+# The spine's wire as routed (kohm/um and fF/um). Its non-default rule
+# widens M6 and M7 to 0.16 um, but with clock nets allowed from M4 up the
+# router lays the spine on M4 and M5 at their minimum width, and the
+# extraction of run MS1 reads 3,580 ohm and 21.2 fF on the 193.5 um of
+# clock_trunk_0_net. The wire's resistance was once taken as a fifth of
+# the kit's M6 and M7 average (0.0024, 0.226): the taps were then balanced
+# to a tile mean 28 ps earlier than the routed one, and the top's
+# registers came out ahead of the tiles (run F3).
+CLUSTER_SPINE_RC          := 0.0185 0.109
 CLUSTER_CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_SL
 CLUSTER_CTS_BUFFERS       := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CLUSTER_CLOCK_GATE_SWAP   := ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL

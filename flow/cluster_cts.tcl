@@ -302,9 +302,10 @@ puts [join [figure_lines $built] \n]
 # ---------------------------------------------------------------
 
 # Buffers go in one at a time at the root of a net until the mean
-# arrival of a group of registers reaches the target at SS. Returns the
-# number added.
-proc delay_net {net group target} {
+# arrival of a group of registers reaches the target at SS: the nearest
+# count, or with side "below" the last count that stays short of the
+# target. Returns the number added.
+proc delay_net {net group target {side nearest}} {
   set figures [clock_figures]
   set start   [lindex [dict get $figures $group ss] 2]
   set step    $::env(CLOCK_DELAY_STEP)
@@ -314,7 +315,7 @@ proc delay_net {net group target} {
     if {$added > 0} {
       set step [expr {max(1.0, ($mean - $start) / $added)}]
     }
-    if {$target - $mean < $step / 2} {
+    if {$side eq "below" ? $mean + $step > $target : $target - $mean < $step / 2} {
       break
     }
     incr added
@@ -345,10 +346,15 @@ foreach tap_net $tap_nets {
 # alone leave the top's registers ahead of the tiles' flip-flops, which
 # sit the tile's insertion after their pins. Each tap is then delayed
 # until its gated registers reach the tiles' mean at SS, so that the
-# budgets of placement, counted from that edge, still hold.
+# budgets of placement, counted from that edge, still hold. A buffer is
+# worth 28 to 37 ps here, and a tap stays short of the mean rather than
+# pass it: the latest register sets the insertion, and the north tap,
+# whose registers spread widest, carries the domain's latest arrival
+# (run F3: 545 ps at the weight ingress' midpoints against 533 ps in the
+# tiles).
 set target [tile_target $built ss]
 foreach tap_net $tap_nets {
-  dict set delay_buffers $tap_net [delay_net $tap_net $tap_net $target]
+  dict set delay_buffers $tap_net [delay_net $tap_net $tap_net $target below]
 }
 
 join_regions

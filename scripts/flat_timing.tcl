@@ -116,7 +116,69 @@ foreach tile $tiles {
 # Constraints
 # ---------------------------------------------------------------
 
-# Clocks are propagated, and the port budgets count from the mean arrival
+# The port budgets count from the register nearest the mean clock arrival
+# at the registers. Sign-off reads the tiles by their views, and its
+# helper leaves them out as macros, so that the mean is the cluster's own
+# registers'. Here the tiles' flip-flops are cells like the top's, and the
+# helper would count all of them: in run F3 that moved the reference
+# 15 ps later and read input paths 15 ps short of sign-off. The reference
+# is therefore found first, with the helper's own measure, over the
+# registers outside the tiles, and the constraints take it from
+# flat_port_reference.
+source /opt/signoff/sdc.tcl
+create_clock -name clk      -period 943  [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set tile_names [lmap tile $tiles {get_full_name $tile}]
+set latencies [::clock_arrival::latencies]
+set flat_port_reference [dict create]
+set reference_lines {}
+foreach clock {clk ring_clk} {
+  if {![dict exists $latencies $clock]} {
+    fail_to_run "no register is clocked by $clock"
+  }
+  set own [dict create]
+  set all_sum 0.0
+  set all_count 0
+  dict for {pin corners} [dict get $latencies $clock] {
+    set time [lindex [dict values $corners] 0]
+    set all_sum [expr {$all_sum + $time}]
+    incr all_count
+    set owner [lindex [split [get_full_name [$pin instance]] /] 0]
+    if {[llength [split [get_full_name [$pin instance]] /]] == 1 || $owner ni $tile_names} {
+      dict set own $pin $time
+    }
+  }
+  if {[dict size $own] == 0} {
+    fail_to_run "no register of the cluster's own is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set best ""
+  dict for {pin time} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} {
+      continue
+    }
+    set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]
+        || ($off == [lindex $best 0] && [get_full_name $pin] < [get_full_name [lindex $best 1]])} {
+      set best [list $off $pin]
+    }
+  }
+  if {$best eq ""} {
+    fail_to_run "every register of the cluster's own sees $clock inverted"
+  }
+  set pin [lindex $best 1]
+  dict set flat_port_reference $clock [list -clock $clock -reference_pin $pin]
+  lappend reference_lines [format "note: port reference of %s: %s, mean %.1f ps over the cluster's %d registers (%.1f ps over all %d registers, tiles' flip-flops included)" \
+    $clock [get_full_name $pin] [expr {$mean * 1e12}] [dict size $own] \
+    [expr {$all_sum / $all_count * 1e12}] $all_count]
+}
+unset_timing_derate
+
+# Clocks are propagated, and the port budgets count from that reference
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -201,6 +263,9 @@ proc verdict {condition message} {
 }
 
 puts "$corner $mode, $source"
+foreach line $reference_lines {
+  puts $line
+}
 verdict {$unannotated == 0 && $partial == 0} \
   "every driven net has parasitics to each load: $unannotated drivers without, $partial with some loads left out, $unloaded without a load not counted ($prefix.annotation.txt)"
 verdict {$setup >= 0} [format "worst setup slack %.1f ps (TNS %.1f ps)" $setup $tns]
