@@ -157,7 +157,13 @@ CLUSTER_HOLD_CELLS        := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASA
 CLUSTER_GRT_ADJUSTMENT    := 0.25
 CLUSTER_GRT_LAYERS        := M7 0.15
 CLUSTER_GRT_ITERATIONS    := 10
-CLUSTER_GRT_SETUP_LIMIT   := -47
+# The setup limit allows for the global route's estimate of the long
+# nets from the far end of the top's scan chains to their ports in the
+# south-east corner: MS1 read -22.2 ps there at global route and +30.0 ps
+# on the extracted wires before the ECO stage. With the spine timed on
+# its routed wire the same paths read -54.9 ps at global route (run
+# C12-GR), where -47 had stopped the run.
+CLUSTER_GRT_SETUP_LIMIT   := -60
 CLUSTER_GRT_HOLD_LIMIT    := -25
 CLUSTER_GRT_OVERFLOW_LIMIT := 0
 # Passes of the detailed router before it stops, empty for no limit (the

@@ -1,0 +1,125 @@
+.. ---------------------------------------------------------------
+.. cluster_clock_ms2.rst : flat timing of MS1 read again, the taps'
+.. target, make signoff MS2
+.. ---------------------------------------------------------------
+
+=====================================================
+Flat timing of MS1, the taps' target and run MS2
+=====================================================
+
+Flat timing of MS1's sign-off netlists and parasitics (run F3) failed at
+SS in function mode: setup -10.6 ps on paths from input ports to clock
+gate enables, and 111.9 ps of skew across the ``clk`` domain against the
+requirements' 100 ps. This record gives the cause of each, read off
+MS1's layout, the fixes of commit ``b3a4bd0``, and the runs that judge
+them.
+
+1. Setup: the reference of the port budgets
+===========================================
+
+The port budgets count from the register nearest the mean clock arrival
+at the registers. Sign-off reads the tiles by their views, and its
+helper leaves macros out of the mean, so its mean is that of the
+cluster's own 8,793 registers. The flat check reads the tiles as
+netlists; their 103,728 flip-flops are cells like the top's, and the
+helper counted them all. On MS1's SS netlists and parasitics, with the
+5% derates:
+
+=========================================  ===========  =========================================
+Registers counted                          Mean at SS   Reference register
+=========================================  ===========  =========================================
+All 112,521 (F3)                           495.7 ps     a later one, input paths 11 to 15 ps
+                                                        shorter than at sign-off
+The cluster's own 8,793 (sign-off, F3-r)   484.2 ps     ``u_result_drain.g_head[2].group[388]_reg``
+=========================================  ===========  =========================================
+
+``scripts/flat_timing.tcl`` now finds the reference before it reads the
+constraints, with the helper's own measure, over the registers outside
+the sixteen tile instances, and passes it to the cluster's constraints
+as ``flat_port_reference``; sign-off and the flow never set that name,
+so they read the constraints as before. The register it picks on MS1 is
+the one in sign-off's constraints as read (SC4,
+``timing/func/SS/effective.sdc``). Run F3-r, the check read again on
+MS1's netlists and parasitics at SS in function mode: worst setup
++3.7 ps (sign-off +4.7 ps), hold +21.5 ps, insertion 555.6 ps, skew
+111.9 ps (still failed; section 2).
+
+2. Skew: the taps' target
+=========================
+
+Clock arrival at SS on MS1's sign-off netlists and parasitics, without
+the derates, by group (the helper's measure, midway between the early
+and late arrival at each register; a scratch session, not kept):
+
+=============================  =========  ===========  ==========  ===========
+Registers                      Count      Earliest     Mean        Latest
+=============================  =========  ===========  ==========  ===========
+Tile flip-flops, 16 tiles      103,728    492.0 ps     508.4 ps    533.2 ps
+Activation ingress, west tap   1,264      452.8 ps     464.8 ps    483.2 ps
+Weight ingress, north tap      5,644      481.3 ps     504.5 ps    544.9 ps
+Result drain, south tap        1,685      466.1 ps     492.6 ps    508.0 ps
+Sequencer, south tap           194        476.6 ps     482.8 ps    490.3 ps
+=============================  =========  ===========  ==========  ===========
+
+The check's skew takes the earliest early arrival and the latest late
+one (443.7 and 555.6 ps), about 10 ps outside these midpoints at each
+end. The activation ingress sat 43 ps ahead of the tiles' mean.
+
+The clock-tree stage delays each tap until its registers' mean reaches
+the tiles' flip-flops' mean, found as the tiles' clock pins on the
+placement estimate plus the tile view's midway insertion, less a
+correction for the spine's wide wire. That correction timed the spine
+with a fifth of the kit's M6 and M7 resistance (0.0024 kohm/um,
+0.226 fF/um) and took 34.9 ps off the target (479.8 ps). The routed
+spine is not that wire: with clock nets allowed from M4 up, the router
+laid the trunk and H-tree on M4 and M5 at their minimum width, where
+the non-default rule sets no width (MS1's final layout: 191.9 um of
+``clock_trunk_0_net`` on M4, the arms on M4 and M5). Extracted, that net
+has 3,580 ohm and 21.2 fF over its 193.5 um, 18.5 ohm and 0.109 fF a
+micrometre. The tiles' clock pins came out at 327.7 to 337.1 ps at SS
+(sign-off parasitics, tiles by their views), against 338.6 ps on the
+single-width estimate and 303.7 ps on the corrected one, and the tiles'
+flip-flops 28 ps after the target.
+
+Fix: ``CLUSTER_SPINE_RC`` is the extracted wire (0.0185 kohm/um,
+0.109 fF/um), which the clock-tree stage's correction and the global
+route's spine annotation both take. A tap's delay now stays short of
+the target rather than pass it (``delay_net ... below``): a BUFx8 is
+worth 23 to 37 ps there, and the north tap, whose registers spread
+widest, carries the domain's latest arrival.
+
+Run C12-CTS, the clock-tree stage of commit ``b3a4bd0`` on MS1's
+placement and the tile views of ST7 (scratch folder), at SS on the
+placement estimate:
+
+=====================================  ==========  ==========
+Figure                                 C11 (MS1)   C12-CTS
+=====================================  ==========  ==========
+Spine correction                       34.9 ps     11.5 ps
+Tiles' flip-flop mean (the target)     479.8 ps    503.2 ps
+Delay buffers, west / north / south    1 / 1 / 1   2 / 1 / 2
+West tap's registers, mean             472.6 ps    495.3 ps
+North tap's registers, mean            496.3 ps    496.3 ps
+South tap's registers, mean            462.0 ps    484.7 ps
+Register group means apart             37.1 ps     14.3 ps
+Setup WNS after repair                 +16.1 ps    +8.0 ps
+Hold WNS after repair, SS / FF         +10.8 /     -3.8 /
+                                       -15.4 ps    -23.8 ps
+=====================================  ==========  ==========
+
+The hold left after the clock-tree stage is repaired at global route
+and in the ECO stage, as in MS1.
+
+3. The spine on M6 and M7
+=========================
+
+The spine's rule draws 0.16 um on M6 and M7, the layers its estimate
+first assumed. Run G1 routed MS1's clock-tree database globally with
+clock nets held to M6 and M7 (a scratch session): the trunk, the H-tree
+and the taps' upper nets then run on M6 and M7 (``clock_trunk_0_net``
+244 um on M6 and 44 um on M7 in the guides), with 25 overflows on those
+two layers, where MS1's route had none. A spine there would take about
+35 ps off the insertion (the placement estimate at the rule's width),
+but the overflow has to be cleared first, and the route was not taken
+further in this pass. Insertion meets its 595 ps as routed on M4 and M5
+(555.6 ps in F3).
