@@ -73,7 +73,8 @@ handoff:
 	  dir=build/$$level; libs=$$dir/views; out=$(HANDOFF_DIR)/$$level; mkdir -p $$out; \
 	  if [ $$level = mxu_tile ]; then libs=$$dir/handoff; fi; \
 	  cp $$dir/6_final.gds $$dir/6_final.v $$dir/views/$$level.lef $$libs/$${level}_ss.lib \
-	     $$libs/$${level}_ff.lib $$libs/$${level}_tt.lib $$dir/views/$$level.*.sdc $$out/; \
+	     $$libs/$${level}_ff.lib $$libs/$${level}_tt.lib $$libs/$${level}_ss_early.sdc $$libs/$${level}_ff_early.sdc \
+	     $$libs/$${level}_tt_early.sdc $$dir/views/$$level.*.sdc $$out/; \
 	  cp $$dir/6_final.spef $$out/$${level}_ss.spef; cp $$dir/6_final.spef $$out/$${level}_ff.spef; \
 	  (cd $$out && sha256sum * > manifest.txt); \
 	done

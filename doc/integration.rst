@@ -387,6 +387,8 @@ File                                   Contents
 ``mxu_cluster.lef``                    abstract, pins and obstructions
 ``mxu_cluster_ss.lib``, ``_tt``,       timing views at SS, TT (0.70 V, 25 C) and
 ``_ff``                                FF, the tiles timed by their own views
+``mxu_cluster_ss_early.sdc``, ``_tt``, each view's early derate, one line, to
+``_ff``                                source after the chip's own derates
 ``mxu_cluster.MODE.CORNER.sdc``        hand-off constraints, func and shift at SS
                                        and FF, plain numbers (section 4.2)
 ``mxu_cluster_ss.spef``, ``_ff``       extracted parasitics; ASAP7 has one rule
@@ -397,7 +399,7 @@ File                                   Contents
 =====================================  ============================================
 
 The Liberty views list ``VDD`` and ``VSS`` as input pins without timing,
-not as supply pins, as the timing model writer leaves them. Three things
+not as supply pins, as the timing model writer leaves them. Four things
 set them apart from the writer's own output (``flow/tile_handoff_view.tcl``,
 ``flow/cluster_handoff.tcl``, ``flow/liberty_slew_tables.py``,
 ``flow/view_derate.tcl``):
@@ -411,21 +413,48 @@ set them apart from the writer's own output (``flow/tile_handoff_view.tcl``,
 - Every signal input carries the kit's ``max_transition`` of 320 ps,
   the limit of the cells behind it, which the writer does not write.
 
+- The tile's views are written with the clock edge that the cluster
+  brings to the tile's clock pin at that corner (the slowest of the
+  sixteen pins, ``flow/tile_clock_slew.tcl``), not with an ideal one.
+  The cluster's own views keep an ideal edge at ``clk`` and
+  ``ring_clk``, since the chip's clock driver is not known here; a slow
+  edge from the chip adds delay inside the cluster that its views do not
+  show.
+
 Delay arcs from the clocks to the outputs hold one table for both the
-early and the late side and carry no derate, so a chip-level session
-must apply its own derates to them, as it does to any cell.
+early and the late side: the writer takes the late analysis, and carries
+no derate, so a chip-level session applies its own derates to them as to
+any cell. The early analysis of the same paths, with its smaller slews
+and pin loads, is about 5% earlier before any derate, and a view derated
+by the chip's 5% alone reads the early arrival too late, which is
+optimistic for hold at the receiver (11.2 ps at the tiles' ``scan_out``
+in MS1's hand-off check). Each view therefore comes with a one-line SDC
+(``*_early.sdc``) that sets the early derate of its cell to the
+constraints' 0.95 times the smallest ratio of early to late arrival over
+its outputs, found in the view's own session (``flow/view_derate.tcl``).
+Source it after the chip's own ``set_timing_derate``. Separate early and
+late libraries (``read_liberty -min`` and ``-max``) would keep both
+sides exact, but OpenSTA on this machine stops with a segmentation
+fault when it times with a ``-min`` library, a kit library included, so
+the views do not rely on them.
 
 The hand-off check times the cluster's ports with the tiles' views and
-again flat with the tiles' netlist and parasitics, from the same written
-SDC (run MS1's hand-off, ``build/own_checks/handoff/views_against_flat.txt``).
-Only the scan ports of the chains through the tiles differ, since no
-other port reaches a tile without a register between. There the views
-differ from flat timing by up to 8.5 ps at ``scan_in`` (hold at SS) and
-11.2 ps at ``scan_out`` (the early side at SS, where a view holds one
-delay table for both sides), against the check's tolerance of 8 ps;
-every other port agrees to within 0.1 ps. The abstracts and netlists of
-both levels load into a fresh OpenROAD session with the kit's
-technology LEF, and their pins agree (same check).
+their early derates, and again flat with the tiles' netlist and
+parasitics, from the same written SDC
+(``build/own_checks/handoff/views_against_flat.txt``). Only the scan
+ports of the chains through the tiles differ, since no other port
+reaches a tile without a register between. On MS1's databases, with the
+writers of this revision (run H1, SS and FF written and compared by
+hand in a scratch folder), the views differ from flat timing by at most
+6.5 ps at SS (the early side of ``scan_out[14]``, where the view now
+reads earlier than flat) and 3.2 ps at FF, against the check's
+tolerance of 8 ps; with MS1's own views the gaps were 8.5 ps at
+``scan_in`` (hold at SS) and 11.2 ps at ``scan_out`` (the early side at
+SS). The abstracts and netlists of both levels load into a fresh
+OpenROAD session with the kit's technology LEF, and their pins agree
+(same check). The cluster's own views are written by the same method
+and carry their own early derate; no flat comparison checks them, since
+the chip's timing is not run here.
 
 11 What is not signed off
 =========================

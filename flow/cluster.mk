@@ -423,16 +423,22 @@ VIEW_DERATE      := 0.95 1.05
 
 .PHONY: tile-handoff-views
 tile-handoff-views: $(TILE_HANDOFF)/manifest.txt
-$(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/liberty_slew_tables.py flow/view_derate.tcl
+$(TILE_HANDOFF)/manifest.txt: $(TILE_SOURCE) flow/tile_handoff_view.tcl flow/liberty_slew_tables.py flow/view_derate.tcl \
+                              flow/tile_clock_slew.tcl $(CLUSTER_DIR)/6_final.odb
 	@mkdir -p $(TILE_HANDOFF)
 	@set -e; for corner in ss ff tt; do \
+	  $(CLUSTER_LAYOUT_ENV) VIEW=$$corner CLOCK_SLEW_FILE=$(TILE_HANDOFF)/clock_slew_$$corner.txt \
+	    $(OPENROAD) flow/tile_clock_slew.tcl \
+	    > $(TILE_HANDOFF)/clock_slew_$$corner.log 2>&1 || { tail -n 5 $(TILE_HANDOFF)/clock_slew_$$corner.log; exit 1; }; \
+	  tail -n 1 $(TILE_HANDOFF)/clock_slew_$$corner.log; \
 	  $(VIEW_ENV) VIEW=$$corner VIEW_FILE=$(TILE_HANDOFF)/mxu_tile_$$corner.lib VIEW_SLEWS="$(TILE_VIEW_SLEWS)" \
-	    VIEW_DERATE="$(VIEW_DERATE)" \
+	    VIEW_DERATE="$(VIEW_DERATE)" VIEW_CLOCK_SLEW_FILE=$(TILE_HANDOFF)/clock_slew_$$corner.txt \
 	    $(OPENROAD) flow/tile_handoff_view.tcl \
 	    > $(TILE_HANDOFF)/view_$$corner.log 2>&1 || { tail -n 5 $(TILE_HANDOFF)/view_$$corner.log; exit 1; }; \
-	  tail -n 1 $(TILE_HANDOFF)/view_$$corner.log; \
+	  grep '^early factor' $(TILE_HANDOFF)/view_$$corner.log; tail -n 1 $(TILE_HANDOFF)/view_$$corner.log; \
 	done
-	cd $(TILE_HANDOFF) && sha256sum mxu_tile_ss.lib mxu_tile_ff.lib mxu_tile_tt.lib > manifest.txt
+	cd $(TILE_HANDOFF) && sha256sum mxu_tile_ss.lib mxu_tile_ff.lib mxu_tile_tt.lib \
+	  mxu_tile_ss_early.sdc mxu_tile_ff_early.sdc mxu_tile_tt_early.sdc > manifest.txt
 
 .PHONY: cluster-handoff
 cluster-handoff: $(CLUSTER_VIEWS)/manifest.txt
@@ -442,13 +448,14 @@ $(CLUSTER_VIEWS)/manifest.txt: $(CLUSTER_DIR)/6_final.odb flow/cluster_handoff.t
 	@for view in lef ss ff tt; do \
 	  $(CLUSTER_LAYOUT_ENV) LIBS_SS="$(LIBS_SS) $(TILE_HANDOFF)/mxu_tile_ss.lib" \
 	    LIBS_FF="$(LIBS_FF) $(TILE_HANDOFF)/mxu_tile_ff.lib" \
-	    LIBS_TT="$(LIBS_TT) $(TILE_HANDOFF)/mxu_tile_tt.lib" VIEW=$$view \
+	    LIBS_TT="$(LIBS_TT) $(TILE_HANDOFF)/mxu_tile_tt.lib" VIEW=$$view TILE_EARLY_SDC=$(TILE_HANDOFF)/mxu_tile_$${view}_early.sdc \
 	    VIEW_SLEWS="$(TILE_VIEW_SLEWS)" PIN_MAX_TRANSITION=$(TILE_PIN_MAX_TRANSITION) VIEW_DERATE="$(VIEW_DERATE)" \
 	    $(TIME) -o $(CLUSTER_LOGS)/handoff_$$view.time $(OPENROAD) flow/cluster_handoff.tcl \
 	    2>&1 | tee $(CLUSTER_LOGS)/handoff_$$view.log > /dev/null; \
 	  echo "handoff_$$view: $$(cat $(CLUSTER_LOGS)/handoff_$$view.time)"; \
 	done
-	cd $(CLUSTER_VIEWS) && sha256sum mxu_cluster.lef mxu_cluster_ss.lib mxu_cluster_ff.lib mxu_cluster_tt.lib > manifest.txt
+	cd $(CLUSTER_VIEWS) && sha256sum mxu_cluster.lef mxu_cluster_ss.lib mxu_cluster_ff.lib mxu_cluster_tt.lib \
+	  mxu_cluster_ss_early.sdc mxu_cluster_ff_early.sdc mxu_cluster_tt_early.sdc > manifest.txt
 
 # The tile's stream is read, never built from here, since its stages
 # belong to the tile flow

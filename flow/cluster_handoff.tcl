@@ -44,6 +44,9 @@ proc set_driving_cell {args} {}
 read_constraints $::env(SDC_FUNC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+# The tiles' views derate their delay arcs on the early side
+# (flow/view_derate.tcl), as integration reads them
+source $::env(TILE_EARLY_SDC)
 
 set output $views/mxu_cluster_$view.lib
 set slews  $::env(VIEW_SLEWS)
@@ -65,6 +68,11 @@ lassign $::env(VIEW_DERATE) early late
 set_input_transition [lindex $slews [expr {[llength $slews] / 2}]] $inputs
 set corrections [file rootname $output]_derate.tsv
 puts "derate corrections: [derate_corrections $corrections $early $late]"
+
+# The view's own early side, the tiles' early derate included
+lassign [early_factor [file rootname $output]_early.tsv $early $late] factor pin
+write_early_fragment [file rootname $output]_early.sdc mxu_cluster $factor $pin $early $build/6_final.odb
+puts [format "early factor %.5f at %s" $factor $pin]
 
 puts [exec python3 flow/liberty_slew_tables.py --max-transition $::env(PIN_MAX_TRANSITION) \
   --corrections $corrections $output $slews {*}$parts]

@@ -15,7 +15,9 @@
 # since one value cannot serve sixteen instances with different edges.
 # The view is written once for each slew of VIEW_SLEWS (ps), every input
 # but the clock driven at that slew, and flow/liberty_slew_tables.py
-# merges the files. The flow's own views stay as they are, since the
+# merges the files. The clock pin gets the edge that the cluster brings
+# to it, and the view comes with a fragment that derates its delay arcs
+# on the early side (flow/view_derate.tcl). The flow's own views stay as they are, since the
 # cluster is built and signed off with them.
 
 source flow/load.tcl
@@ -43,6 +45,17 @@ set_propagated_clock [all_clocks]
 
 set inputs [all_inputs -no_clocks]
 
+# The clock edge that the cluster brings to the tiles at this corner
+# (flow/tile_clock_slew.tcl), in place of an ideal one
+set file [open $::env(VIEW_CLOCK_SLEW_FILE)]
+set clock_slew [string trim [read $file]]
+close $file
+if {![string is double -strict $clock_slew] || $clock_slew <= 0} {
+  utl::error FLW 123 "$::env(VIEW_CLOCK_SLEW_FILE) holds no clock slew: '$clock_slew'"
+}
+set_input_transition $clock_slew [get_ports clk]
+puts "clock slew at clk: $clock_slew ps"
+
 set parts {}
 foreach slew $slews {
   set_input_transition $slew $inputs
@@ -59,6 +72,11 @@ lassign $::env(VIEW_DERATE) early late
 set_input_transition [lindex $slews [expr {[llength $slews] / 2}]] $inputs
 set corrections [file rootname $output]_derate.tsv
 puts "derate corrections: [derate_corrections $corrections $early $late]"
+
+# The view's early side (flow/view_derate.tcl), with the derates on
+lassign [early_factor [file rootname $output]_early.tsv $early $late] factor pin
+write_early_fragment [file rootname $output]_early.sdc mxu_tile $factor $pin $early $source
+puts [format "early factor %.5f at %s" $factor $pin]
 
 puts [exec python3 flow/liberty_slew_tables.py --max-transition $::env(TILE_PIN_MAX_TRANSITION) \
   --corrections $corrections $output $slews {*}$parts]

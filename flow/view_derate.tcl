@@ -52,3 +52,59 @@ proc derate_corrections {path early late} {
   close $file
   return $count
 }
+
+# write_timing_model takes each clock-to-output arc from the late
+# analysis, and the next level derates that one table both ways. Flat
+# timing takes the early arrival from the early analysis, whose slews and
+# pin loads are the smaller ones: through the tile's clock tree and
+# output stage it is about 5% earlier than the late one before any
+# derate (run MS1's hand-off check: scan_out[48] at SS, 294.8 ps early
+# against the view's 305.9 ps). early_factor writes, for each output and
+# edge, the early arrival over the late one with the session's derates
+# e and l taken out, (early / e) / (late / l), and returns the smallest
+# with its pin. The view's early derate fragment scales the view's delay
+# arcs by that factor on the early side.
+proc early_factor {path early late} {
+  set file [open $path w]
+  set smallest ""
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set first [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      set ends [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set last [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      if {$first <= 0 || $last <= 0} {
+        continue
+      }
+      set factor [expr {($first / $early) / ($last / $late)}]
+      puts $file [format "%s\t%s\t%.3f\t%.3f\t%.5f" $name $edge $first $last $factor]
+      if {$smallest eq "" || $factor < [lindex $smallest 0]} {
+        set smallest [list $factor "$name $edge"]
+      }
+    }
+  }
+  close $file
+  if {$smallest eq ""} {
+    utl::error FLW 122 "no output has a clocked path, so the early factor cannot be found"
+  }
+  return $smallest
+}
+
+# The fragment that integration sources after its own derates: the
+# view's cell on the early side at the constraints' early derate times
+# the view's early factor
+proc write_early_fragment {path cell factor pin early source} {
+  set file [open $path w]
+  puts $file "# Early derate of $cell's timing view, written by flow/view_derate.tcl"
+  puts $file "# from $source. Source it after the constraints' own derates."
+  puts $file [format "# Early factor %.5f (smallest at %s) times the early derate %.2f." $factor $pin $early]
+  puts $file [format "set_timing_derate -early %.5f -cell_delay \[get_lib_cells */%s\]" [expr {$early * $factor}] $cell]
+  close $file
+}

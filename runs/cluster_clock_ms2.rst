@@ -123,3 +123,57 @@ two layers, where MS1's route had none. A spine there would take about
 but the overflow has to be cleared first, and the route was not taken
 further in this pass. Insertion meets its 595 ps as routed on M4 and M5
 (555.6 ps in F3).
+
+4. Hand-off views against flat timing (run H1)
+==============================================
+
+MS1's hand-off check found the tile's views up to 8.5 ps (hold at
+``scan_in``, SS) and 11.2 ps (early side of ``scan_out``, SS) away from
+flat timing, against its 8 ps. Full path reports of ``scan_out[48]`` at
+SS, the tiles by their views and flat (scratch sessions, not kept), give
+two causes:
+
+- The view's clock-to-output arc is OpenSTA's late analysis
+  (``write_timing_model`` takes the late arrival), written with an ideal
+  edge at the tile's clock pin. Flat, the early analysis of the same
+  path reads 294.8 ps before derates (rise), the view 305.9 ps; the late
+  analysis reads 311.5 ps (fall), the view 307.0 ps. The early and late
+  analyses differ by 15 to 18 ps over the tile's outputs before any
+  derate (smaller slews and pin loads on the early side), which one
+  table for both sides cannot hold.
+- The cluster's tile drivers bring 17.3 to 24.2 ps of slew to the tile
+  clock pins (MS1's final cluster, FF and SS), where the view assumed
+  none.
+
+OpenSTA has early and late libraries for this (``read_liberty -min`` and
+``-max``), but on this machine it stops with a segmentation fault as
+soon as it times with a ``-min`` library, the view or a copy of a kit
+library alike (scratch sessions). The writers therefore now set the
+clock pin's slew to the slowest that the cluster brings at that corner
+(``flow/tile_clock_slew.tcl``), and each view comes with a one-line SDC
+that sets its cell's early derate to the constraints' 0.95 times the
+smallest early-to-late ratio over its outputs (``early_factor`` and
+``write_early_fragment`` in ``flow/view_derate.tcl``): 0.93833 at SS and
+0.94480 at FF for the tile, both at ``drain_out[0]``. The hand-off check
+sources it with the views.
+
+Run H1: the tile's SS and FF hand-off views written by these writers
+from MS1's tile database, and the hand-off check's port sessions with
+the tiles as views, compared with MS1's flat sessions (scratch folder,
+by hand):
+
+==========================  ============  ============  ============
+Largest gap, flat - views   MS1 views     H1, SS        H1, FF
+==========================  ============  ============  ============
+``scan_in`` hold            -8.5 ps       -2.7 ps       +1.1 ps
+``scan_in`` setup           +4.8 ps       -3.3 ps       -2.2 ps
+``scan_out`` early          -11.2 ps      +6.5 ps       +3.2 ps
+``scan_out`` late           +6.9 ps       +1.1 ps       +1.8 ps
+Every other port            0.1 ps        0.0 ps        0.0 ps
+==========================  ============  ============  ============
+
+A positive early gap means the view reads the early arrival earlier than
+flat timing, on the safe side for hold; with one factor for all outputs
+the outputs with the smaller spread take that margin. The cluster's own
+views are written the same way, with the tiles' early derates applied in
+their session; ``make handoff`` has not yet been run with these writers.

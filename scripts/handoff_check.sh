@@ -39,7 +39,7 @@ timing() {
   lower=$(echo "$corner" | tr 'A-Z' 'a-z')
   HANDOFF_STEP=time TOP=mxu_cluster HANDOFF_CORNER=$corner HANDOFF_TILES=$tiles \
     HANDOFF_SDC=$SDC_DIR/mxu_cluster.func.$lower.sdc HANDOFF_FIGURES=$OUT/${lower}_$tiles.tsv \
-    HANDOFF_TILE_LIB=$TILE_LIB_DIR/mxu_tile_$lower.lib \
+    HANDOFF_TILE_LIB=$TILE_LIB_DIR/mxu_tile_$lower.lib HANDOFF_TILE_EARLY_SDC=$TILE_LIB_DIR/mxu_tile_${lower}_early.sdc \
     HANDOFF_TILE_NETLIST=$TILE_DIR/6_final.v HANDOFF_TILE_SPEF=$TILE_DIR/6_final.spef \
     HANDOFF_NETLIST=$CLUSTER_DIR/6_final.v HANDOFF_SPEF=$CLUSTER_DIR/6_final.spef \
     $STA scripts/handoff_check.tcl > "$OUT/${lower}_$tiles.log" 2>&1

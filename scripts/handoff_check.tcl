@@ -232,6 +232,11 @@ if {$step eq "time"} {
   # chains' paths through the tiles in both.
   read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
+  # A tile view's delay arcs are its late analysis; its fragment derates
+  # them on the early side, as integration reads the views
+  if {$tiles eq "views"} {
+    source [need_file [setting HANDOFF_TILE_EARLY_SDC]]
+  }
 
   proc number {value} {
     if {abs($value) > 1e20} {
