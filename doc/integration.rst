@@ -466,13 +466,16 @@ rows.
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Flat setup at SS, function mode             -10.6 ps on three paths from input ports
-                                            to clock-gate enables (``m_res_tready``,
-                                            ``s_wgt0_tvalid``), +4.7 ps in sign-off
-                                            with the tiles' views (F3, SC4)
-Skew across the ``clk`` domain              111.9 ps at SS flat against 100 ps, between
-                                            the cluster's own port registers (F3)
+Flat setup at SS, function mode            +3.7 ps with the budgets' reference
+                                            found as sign-off finds it (F3-r; F3
+                                            read -10.6 ps with the tiles' flip-flops
+                                            counted into the reference)
+Skew across the ``clk`` domain              111.9 ps at SS flat against 100 ps (F3);
+                                            the rebuild with the fixed tap target
+                                            (MS2) stopped in its ECO stage
 Views against flat timing                   8.5 ps at ``scan_in``, 11.2 ps at
-                                            ``scan_out`` against 8 ps (section 10)
+                                            ``scan_out`` against 8 ps on MS1's views;
+                                            6.5 ps with the new writers (H1, by
+                                            hand), not yet built by make handoff
 Abutment, chip-level spacing and bumps      not analysed
 ==========================================  ==========================================

@@ -65,4 +65,13 @@ MS1     both         make signoff    n/a       n/a        n/a       n/a        n
 ST7     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_signoff_ms1.rst``
 C11     mxu_cluster  routed, finish  +4.1      0.0        +3.5      0          0      387 x 421 um  ``cluster_signoff_ms1.rst``
 SC4     mxu_cluster  sign-off PASS   +4.7      0.0        +3.5      n/a        0      387 x 421 um  ``cluster_signoff_ms1.rst``
+F3      both, flat   sign-off views  -10.6     -25.9      +3.5      n/a        n/a    n/a           ``cluster_signoff_ms1.rst``
+F3-r    both, flat   sign-off views  +3.7      0.0        +21.5 SS  n/a        n/a    n/a           ``cluster_clock_ms2.rst``
+C12-CTS mxu_cluster  clock tree      +8.0      0.0        -23.8     n/a        n/a    387 x 421 um  ``cluster_clock_ms2.rst``
+G1      mxu_cluster  global route    n/a       n/a        n/a       25         n/a    387 x 421 um  ``cluster_clock_ms2.rst``
+C12-GR  mxu_cluster  global route    -54.9     -117.7     +0.5      0          n/a    387 x 421 um  ``cluster_clock_ms2.rst``
+H1      both, views  hand-off check  n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_clock_ms2.rst``
+MS2     both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_clock_ms2.rst``
+ST8     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_clock_ms2.rst``
+C12     mxu_cluster  ECO stopped     -28.9     n/a        -8.8      0          1126   387 x 421 um  ``cluster_clock_ms2.rst``
 ======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -177,3 +177,50 @@ flat timing, on the safe side for hold; with one factor for all outputs
 the outputs with the smaller spread take that margin. The cluster's own
 views are written the same way, with the tiles' early derates applied in
 their session; ``make handoff`` has not yet been run with these writers.
+
+5. make signoff from a clean checkout, run MS2
+==============================================
+
+``make signoff SIGNOFF_JOBS=12`` on a clean clone of commit ``43d1c0f``
+(empty build folder, this machine, 15 cores, 47 GB), started 10:12 UTC.
+An earlier start on ``b3a4bd0`` was stopped in the tile's route once
+run C12-GR showed that its global route would stop at the old limit of
+-47 ps. A scratch run of the same cluster stages (C12, on MS1's tile
+views, seven threads) reached the detailed route and was killed there by
+the kernel for memory (35 GB) while other sessions ran beside it; it
+gave no figure beyond C12-GR.
+
+===================================  =====================  ==============================================
+Step                                 Start to end (UTC)     Result
+===================================  =====================  ==============================================
+Tile flow to GDS and views           10:12 to 11:21         as T4 and ST7
+Tile sign-off (ST8), two cores       11:21 to about 12:40   SIGNOFF PASS, 26 passed: setup +1.3 ps at
+                                                            SS, hold +4.7 ps at FF
+Cluster place, clock tree (C12)      11:21 to 11:37         as C12-CTS (section 2)
+Cluster global route                 11:37 to 12:02         -54.9 ps setup after repair (the top scan
+                                                            chains' outputs), hold +0.5 ps at FF,
+                                                            0 overflow; passed the new -60 ps limit
+Cluster detailed route               12:02 to 12:28         0 violations in the router's own schedule,
+                                                            26.2 GB
+ECO, function pass                   12:28 to 12:58         stopped (FLW-0080), see below
+Cluster sign-off (SC5)               12:58                  no final database: every layout check
+                                                            errored
+Own checks and their bad inputs      13:06 to 13:25         flat timing could not run on the cluster;
+                                                            every bad input rejected
+===================================  =====================  ==============================================
+
+The ECO's function pass read the extracted route at -28.9 ps of setup
+(a slot gate's enable in weight ingress 2) and -8.8 ps of hold at FF,
+and repaired both on the estimate (+30.7 ps setup, +1.4 ps hold at FF,
+486 hold buffers, 279 hold endpoints against MS1's 1,404 buffers). Its
+incremental detailed route then stopped on a pin without access
+(DRT-1231 at ``g_wgt[1].u_wgt_ingress.wgt_data[124]_reg/D``), routed
+184 nets again, and ended its schedule at 1,126 violations, flat from
+the 46th pass to the 64th: 437 shorts (356 of them with VDD or VSS),
+310 end-of-line keep-outs, 117 spacing and 80 cut spacing, on M2 and M3
+for the most part. They lie in the south strip around x = 200 um (325,
+the trunk's corner) and along the north margin (y above 400 um, about
+370), where the weight ingresses' clock leaves and the new hold buffers
+sit. The cause was not read further in this session. The skew and the
+flat timing of the new taps are therefore not measured: issue 8 stays
+open with MS1's figures.
