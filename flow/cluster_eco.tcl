@@ -393,8 +393,37 @@ lappend lines [format "%d cells added or changed, %d nets routed again" $cells [
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion.rpt
 spine_nets_back $spine_nets
 
+# Every signal wire but the spine's, for a detailed route from the
+# global route's guides as in the route stage. MS2's function pass routed
+# 12,000 nets again around the wires that it kept (612 new or changed
+# cells, 424 of them hold buffers in the weight ingress 0 corner): the
+# router stopped on a pin without access (DRT-1231), and its second call
+# stayed at 1,126 markers from its fifth pass to its sixty-fourth, in the
+# north-west corner and in the south strip at the trunk corner, where
+# hardly a cell had changed. The route stage's detailed route of the same
+# placement, with no wire kept, ended with none.
+proc destroy_all_wires {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+if {$pass in $::env(ECO_FULL_REROUTE)} {
+  set count [destroy_all_wires]
+  lappend lines "full reroute: the wires of $count nets taken up, the spine's kept"
+  puts [lindex $lines end]
+}
+
 wide_patches_add
 set attempts [dict create]
+set full_retry [expr {$pass in $::env(ECO_FULL_REROUTE)}]
 while 1 {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -verbose 1} message]
@@ -416,16 +445,27 @@ while 1 {
   puts [lindex $lines end]
 }
 
-set violations -1
-if {[file exists $reports/5_4_eco_${pass}_drc.rpt]} {
-  set drc [open $reports/5_4_eco_${pass}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+proc marker_count {rpt} {
+  if {![file exists $rpt]} {
+    utl::error FLW 81 "the router wrote no marker report"
+  }
+  set drc [open $rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $drc]]
   close $drc
+  return $count
 }
-if {$violations < 0} {
-  utl::error FLW 81 "the router wrote no marker report"
-}
+set violations [marker_count $reports/5_4_eco_${pass}_drc.rpt]
 lappend lines "detailed route: $violations violations"
+# An incremental route that leaves markers is followed by one from the
+# guides with no wire kept
+if {$violations > 0 && !$full_retry} {
+  set count [destroy_all_wires]
+  lappend lines "full reroute after the markers: the wires of $count nets taken up, the spine's kept"
+  puts [lindex $lines end]
+  detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -verbose 1
+  set violations [marker_count $reports/5_4_eco_${pass}_drc.rpt]
+  lappend lines "detailed route: $violations violations"
+}
 
 # Written ahead of any extraction, which would drop the router's patches
 write_db $output
