@@ -181,8 +181,14 @@ CLUSTER_DRT_ROUND      :=
 CLUSTER_DRT_MAX_ROUNDS := 1
 CLUSTER_DRT_RESUME     := 0
 
-# The ECO's hold margin on the extracted wires of the routed cluster
-CLUSTER_ECO_HOLD_MARGIN   := 5
+# The ECO's hold margin on the extracted wires of the routed cluster. At
+# 5 ps, MS2's function pass put 486 hold buffers in, 299 of them after
+# every endpoint had reached 0 ps, nearly all at the 277 data registers
+# of weight ingress 0 in the north-west corner, where its route then
+# failed. 2 ps covers the 1.6 ps by which the flow's extraction read hold
+# better than sign-off's in MS1; the check pass after the function
+# pass's route repairs what the new wires take from it.
+CLUSTER_ECO_HOLD_MARGIN   := 2
 # Setup margin of the sizing pass after the ECO's hold repair: the ECO's
 # estimate read +18.2 ps where its extracted route read -2.8 ps (C10-E2)
 CLUSTER_ECO_SETUP_MARGIN  := 30
@@ -399,13 +405,16 @@ $(CLUSTER_DIR)/5_3_route.odb: $(CLUSTER_DIR)/5_2_grt.odb $(CLUSTER_STAMPS)/drt.h
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_drt.tcl,$(CLUSTER_LOGS),5_3_drt)
 
 # Repairs on the extracted wires of the routed cluster, the function
-# mode's first, then the shift mode's on the result
+# mode's first, then the function mode again on the wires of that
+# pass's route, then the shift mode's on the result
 cluster-eco: $(CLUSTER_DIR)/5_4_eco.odb
 $(CLUSTER_DIR)/5_4_eco.odb: $(CLUSTER_DIR)/5_3_route.odb $(CLUSTER_STAMPS)/eco.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) EXTRACT_DB=5_3_route.odb,flow/cluster_extract.tcl,$(CLUSTER_LOGS),5_4_extract_route)
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=func ECO_IN=5_3_route.odb ECO_OUT=5_4_eco_func.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_func)
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) EXTRACT_DB=5_4_eco_func.odb,flow/cluster_extract.tcl,$(CLUSTER_LOGS),5_4_extract_func)
-	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=shift ECO_IN=5_4_eco_func.odb ECO_OUT=5_4_eco.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_shift)
+	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=check ECO_IN=5_4_eco_func.odb ECO_OUT=5_4_eco_check.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_check)
+	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) EXTRACT_DB=5_4_eco_check.odb,flow/cluster_extract.tcl,$(CLUSTER_LOGS),5_4_extract_check)
+	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=shift ECO_IN=5_4_eco_check.odb ECO_OUT=5_4_eco.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_shift)
 
 cluster-finish: $(CLUSTER_DIR)/6_final.odb
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_4_eco.odb $(CLUSTER_STAMPS)/finish.hash

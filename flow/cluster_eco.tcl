@@ -2,7 +2,8 @@
 # cluster_eco.tcl : last repairs on the routed cluster, one mode a pass
 # ---------------------------------------------------------------
 
-# ECO_PASS names the mode (func or shift). The pass reads ECO_IN and the
+# ECO_PASS names the pass: func, check (the function mode again, on the
+# extracted wires of the function pass's route) or shift. The pass reads ECO_IN and the
 # SPEF that eco_extract.tcl wrote from it, repairs on those extracted
 # wires, legalizes only the new and changed cells, routes again only the
 # nets that they touch and the nets at the detailed router's markers,
@@ -117,10 +118,15 @@ dict for {name net} $marked {
 
 set lines [list [timing_line "routed"] \
   [format "%d router markers in the detailed route, %d signal nets at them" $markers [dict size $marked]]]
-set worst [expr {min([worst_slack -max -corner ss], [worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+set setup_worst [worst_slack -max -corner ss]
+set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 # The function pass always routes, since only the router's check, with
-# the wide-wire patches in place, finds spacing breaks beside the spine
-if {$pass ne "func" && $worst >= 0 && [slew_misses] == 0 && [dict size $marked] == 0} {
+# the wide-wire patches in place, finds spacing breaks beside the spine.
+# The other passes repair only where setup is missed or hold lies below
+# the ECO's margin: the flow's extraction read hold 1.6 ps better than
+# sign-off's in MS1 (+5.1 ps against +3.5 ps at FF).
+if {$pass ne "func" && $setup_worst >= 0 && $hold_worst >= $::env(ECO_HOLD_MARGIN)
+    && [slew_misses] == 0 && [dict size $marked] == 0} {
   lappend lines "nothing to repair"
   set report [open $reports/5_4_eco_${pass}_summary.txt w]
   puts $report [join $lines \n]
@@ -426,7 +432,7 @@ set attempts [dict create]
 set full_retry [expr {$pass in $::env(ECO_FULL_REROUTE)}]
 while 1 {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
   set output_text [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -462,7 +468,7 @@ if {$violations > 0 && !$full_retry} {
   set count [destroy_all_wires]
   lappend lines "full reroute after the markers: the wires of $count nets taken up, the spine's kept"
   puts [lindex $lines end]
-  detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -drc_report_iter_step 1 -verbose 1
   set violations [marker_count $reports/5_4_eco_${pass}_drc.rpt]
   lappend lines "detailed route: $violations violations"
 }
