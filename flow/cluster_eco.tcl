@@ -440,6 +440,18 @@ while 1 {
   if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output_text -> name]} {
     error $message
   }
+  # An incremental route that finds a pin without access goes over to a
+  # route from the guides with no wire kept. V2's check pass met it at a
+  # scan enable pin beside its new hold cells, whose net of more than 50
+  # pins the retries below keep: its first three calls stopped there, while the
+  # full route of the function pass before it met none.
+  if {!$full_retry} {
+    set full_retry 1
+    set count [destroy_all_wires]
+    lappend lines "pin without access on $name: full reroute, the wires of $count nets taken up, the spine's kept"
+    puts [lindex $lines end]
+    continue
+  }
   dict incr attempts $name
   set tries [dict get $attempts $name]
   set inst [$block findInst $name]

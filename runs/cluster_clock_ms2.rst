@@ -221,6 +221,74 @@ the 46th pass to the 64th: 437 shorts (356 of them with VDD or VSS),
 for the most part. They lie in the south strip around x = 200 um (325,
 the trunk's corner) and along the north margin (y above 400 um, about
 370), where the weight ingresses' clock leaves and the new hold buffers
-sit. The cause was not read further in this session. The skew and the
-flat timing of the new taps are therefore not measured: issue 8 stays
-open with MS1's figures.
+sit. The skew and the flat timing of the new taps were therefore not
+measured in MS2; section 6 reads the cause.
+
+6. The ECO stage's route
+========================
+
+Read from MS2's ECO log and databases (``5_3_route.odb`` against
+``5_4_eco_func.odb``):
+
+- The router's first call went from 10,619 markers after its first pass
+  to 1,126 after its second, and then stopped on the pin without access.
+  The stage then took up the wires of 184 nets beside that pin and
+  called the router again from the start: 11,966 markers after the first
+  pass, 2,274 after the second, and 1,126 from about the sixth pass to
+  the last.
+- The pass added 589 cells and resized 23; no cell moved. 424 of the
+  new cells stand in the north-west corner (x below 80 um, y above
+  400 um), 488 of them are ``HB4xp67`` hold cells. The corner's cell
+  density rose from 53.9% to 56.5%; the south strip around the trunk's
+  corner (x 180 to 240 um, y below 20 um) got 14 new cells and kept its
+  51%, yet holds a third of the markers.
+- The stage took up 12,000 nets: every net of a new or changed cell and
+  every other net of each cell on those nets, clock leaves included.
+- The hold repair reached 0 ps at every endpoint with 187 cells; the
+  other 299 went in for the 5 ps margin. 277 of the endpoints below
+  5 ps at FF are the data registers ``wgt_data`` of weight ingress 0,
+  fed in three gates from the slot registers ``g_slot[*].beat``.
+
+Clock arrivals at FF on MS2's extracted route, mean over each group
+(late arrival, no derate; a scratch session, not kept):
+
+==================  ===============  ================  ==========
+Weight ingress      Slot registers   Data registers    Gap
+==================  ===============  ================  ==========
+0                   407.6 ps         436.8 ps          29.2 ps
+1                   388.1 ps         413.2 ps          25.1 ps
+2                   389.3 ps         411.2 ps          21.9 ps
+3                   415.4 ps         421.0 ps          5.6 ps
+==================  ===============  ================  ==========
+
+The slot registers sit behind four gated slot clocks, the data
+registers behind the ingress's broadcast gate, and the tree builder
+balances the gated branches apart. On ingress 0, the worst path
+(``beat[193]`` to ``wgt_data[193]``) launched at 357.5 ps (early
+arrival) and was captured at 438.5 ps, 34.1 ps of it given back by
+reconvergence pessimism: -1.6 ps of hold for 59 ps of data path, with
+515.7 ps of setup slack on the same registers. The hold cells therefore
+follow from the ingress's own skew, not from the ports; the fix at the
+cause is to balance the slot and broadcast branches in one tree, which
+needs the clock-tree stage and a new route, and is left open.
+
+Three changes, commits ``773c2f4`` and ``7d151bb``:
+
+- The function pass takes up every signal wire but the spine's and
+  routes from the global route's guides, as the route stage does (its
+  route of the same placement ended with no marker). A pass that routes
+  incrementally and leaves markers does the same.
+- The ECO's hold margin is 2 ps, not 5 ps: the flow's extraction read
+  hold 1.6 ps better than sign-off's in MS1, and the 299 cells that the
+  margin cost stood in the corner where the route failed.
+- A check pass in function mode follows the function pass, on the
+  extracted wires of its new route, and repairs only if setup is missed
+  or hold lies below the margin.
+
+Run V1 (commit ``773c2f4``, MS2's build, twelve threads, beside MS3's
+tile flow on eight): the full route went from 17,355 markers to 47 in
+seven passes and stayed at 47 in its eighth and ninth; in the ninth its
+memory passed 33 GB and the kernel killed it for memory, with MS3's
+tile route (11.7 GB) and a tile sign-off beside it. It gave no final
+figure. From then on a watcher in the scratch folder holds one of two
+large routes stopped while the other runs.
