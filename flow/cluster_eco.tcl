@@ -440,15 +440,33 @@ while 1 {
   if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output_text -> name]} {
     error $message
   }
-  # An incremental route that finds a pin without access goes over to a
-  # route from the guides with no wire kept. V2's check pass met it at a
-  # scan enable pin beside its new hold cells, whose net of more than 50
-  # pins the retries below keep: its first three calls stopped there, while the
-  # full route of the function pass before it met none.
-  if {!$full_retry} {
+  # A pin without access in an incremental route: first the wires of
+  # every net of that cell are taken up, large ones too, with the small
+  # nets around it. V2's check pass met it at a scan enable pin beside its
+  # new hold cells, whose net of more than 50 pins the small-net retries
+  # keep: its first three calls stopped there, while the full route of the
+  # function pass before it met none. If the pin stops the route again,
+  # the pass goes over to a route from the guides with no wire kept.
+  set inst [$block findInst $name]
+  if {!$full_retry && $inst ne "NULL"} {
+    dict incr attempts "incremental $name"
+    if {[dict get $attempts "incremental $name"] == 1} {
+      set count [destroy_wires_near $inst 2.0]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && [$net getNonDefaultRule] eq "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      lappend lines "pin without access on $name: its cell's nets, large ones too, and $count nets in all routed again"
+      puts [lindex $lines end]
+      continue
+    }
     set full_retry 1
     set count [destroy_all_wires]
-    lappend lines "pin without access on $name: full reroute, the wires of $count nets taken up, the spine's kept"
+    lappend lines "pin without access on $name again: full reroute, the wires of $count nets taken up, the spine's kept"
     puts [lindex $lines end]
     continue
   }
