@@ -74,4 +74,9 @@ H1      both, views  hand-off check  n/a       n/a        n/a       n/a        n
 MS2     both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_clock_ms2.rst``
 ST8     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_clock_ms2.rst``
 C12     mxu_cluster  ECO stopped     -28.9     n/a        -8.8      0          1126   387 x 421 um  ``cluster_clock_ms2.rst``
+V1      mxu_cluster  ECO killed      +30.7     n/a        +1.4      n/a        47     387 x 421 um  ``cluster_clock_ms2.rst``
+V2      mxu_cluster  ECO func pass   +30.7     n/a        +1.4      n/a        0      387 x 421 um  ``cluster_clock_ms2.rst``
+V3      mxu_cluster  ECO check pass  n/a       n/a        -1.5      n/a        2859   387 x 421 um  ``cluster_clock_ms2.rst``
+MS3     both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_clock_ms2.rst``
+ST9     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_clock_ms2.rst``
 ======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

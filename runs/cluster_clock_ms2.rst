@@ -292,3 +292,60 @@ memory passed 33 GB and the kernel killed it for memory, with MS3's
 tile route (11.7 GB) and a tile sign-off beside it. It gave no final
 figure. From then on a watcher in the scratch folder holds one of two
 large routes stopped while the other runs.
+
+Run V2 (commit ``7d151bb``, MS2's build, twelve threads; MS3's global
+route was held stopped for six minutes while V2's route used 32 GB):
+
+- Function pass: 378 cells added or changed, 252 of them hold cells
+  (486 at the 5 ps margin); on the estimate +30.7 ps setup at SS and
+  +1.4 ps hold at FF (one endpoint short of the 2 ps margin). The full
+  route took up 37,259 nets and went from 17,404 markers to 0 in its own
+  schedule (38 minutes for the pass, 34.0 GB peak).
+- Check pass on the new wires: hold at FF read -1.5 ps (97 endpoints,
+  nearly all ``wgt_data`` of ingress 0 again), so the full route had
+  taken about 3 ps from the estimate. 114 hold cells brought it to
+  +2.0 ps, and 15 slew buffers and 4 resized cells went in. Its
+  incremental route stopped three times on a pin without access,
+  ``g_wgt[0].u_wgt_ingress.g_slot[2].beat[178]_reg/SE``, although each
+  retry took up the small nets around the cell (295, 376 and 499 nets):
+  the pin's own net, the scan enable, has more than 50 pins and was
+  kept. The fourth call was stopped by hand to leave memory to MS3.
+- The new cells of a region are legalized without the one-site padding
+  (the legalizer crashed on it beside the drain region's gaps in C10),
+  so the check pass's hold cells in the weight ingress's region may abut
+  their flip-flops; that is the likely cause of the pin without access,
+  not shown.
+
+Commit ``73cb7af``: a pin without access in an incremental route first
+takes up every net of its cell, large ones too, with the small nets
+around it; a second stop goes over to the full route.
+
+Run V3 (commit ``73cb7af``, the check pass alone on V2's function-pass
+database, six threads, started by hand with the flow's settings):
+
+- The same repair as V2's check pass (114 hold cells, +2.0 ps hold at
+  FF on the estimate). The incremental route stopped once more on the
+  same scan enable pin; with every net of that cell taken up (296 nets
+  in all) the next call passed the pin, went from 7,142 markers to
+  2,876 in four passes and stayed at 2,859 from the 16th pass to the
+  64th. The pass then took up all 48,831 wires and routed from the
+  guides.
+- Both of the incremental routes that failed (MS2's function pass,
+  V3's check pass) stopped improving at a fixed count within a few
+  passes and ran their remaining passes with no change, while both full
+  routes of the same cluster (route stage, V2's function pass) reached
+  no marker. On this cluster an incremental route of some thousand nets
+  is not a working repair step.
+
+Run MS3 (``make signoff`` from a clean checkout, twelve cluster threads,
+started 15:31 UTC on ``773c2f4``; the checkout was moved to ``7d151bb``
+at 16:46 during the tile's route and to ``73cb7af`` at 17:53 during the
+cluster's global route, each time before any step that the new commits
+change): the tile signed off again (ST9: SIGNOFF PASS, 26 checks,
++1.3 ps setup, +4.7 ps hold; the tile's flow took 82 minutes beside V1
+and V2), the cluster's global route read as C12-GR, and the cluster's
+detailed route was killed by the kernel for memory after nine passes
+(48 markers, 37.8 GB) while V3 ran beside it with 11 GB. MS2's detailed
+route of the same global route had ended with none at 26.2 GB, so the
+router does not repeat pass for pass at twelve threads. MS3 gave no
+cluster; it was stopped there.
