@@ -200,10 +200,12 @@ CLUSTER_ECO_PORT_BUFFER   := BUFx4_ASAP7_75t_L
 CLUSTER_ECO_REPEATER_PATH := 380 13 5 13 5 412 370 412
 CLUSTER_ECO_REPEATER_HOP  := 80
 # ECO passes whose detailed route starts from the guides with every wire
-# but the spine's taken up (MS2: the function pass's incremental route
-# stayed at 1,126 markers); a pass not listed routes incrementally and
-# falls back to the same full route when markers are left
-CLUSTER_ECO_FULL_REROUTE  := func
+# but the spine's taken up; a pass not listed routes incrementally and
+# falls back to the same full route when markers are left. Every pass is
+# listed: both incremental routes of the cluster's ECO stayed at a fixed
+# count (MS2's function pass at 1,126 markers, V3's check pass at 2,859),
+# both full routes reached none (the route stage, V2's function pass).
+CLUSTER_ECO_FULL_REROUTE  := func check shift
 
 # Finish: setup misses left on the extracted wires are mended by SLVT
 # twins of their LVT cells up to this slack, each cell keeping the hold
