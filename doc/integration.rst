@@ -471,8 +471,9 @@ Flat setup at SS, function mode            +3.7 ps with the budgets' reference
                                             read -10.6 ps with the tiles' flip-flops
                                             counted into the reference)
 Skew across the ``clk`` domain              111.9 ps at SS flat against 100 ps (F3);
-                                            the rebuild with the fixed tap target
-                                            (MS2) stopped in its ECO stage
+                                            the rebuilds with the fixed tap target
+                                            (MS2, MS3) stopped before a final
+                                            cluster (ECO route, memory)
 Views against flat timing                   8.5 ps at ``scan_in``, 11.2 ps at
                                             ``scan_out`` against 8 ps on MS1's views;
                                             6.5 ps with the new writers (H1, by
