@@ -201,11 +201,13 @@ CLUSTER_ECO_REPEATER_PATH := 380 13 5 13 5 412 370 412
 CLUSTER_ECO_REPEATER_HOP  := 80
 # ECO passes whose detailed route starts from the guides with every wire
 # but the spine's taken up; a pass not listed routes incrementally and
-# falls back to the same full route when markers are left. Every pass is
-# listed: both incremental routes of the cluster's ECO stayed at a fixed
-# count (MS2's function pass at 1,126 markers, V3's check pass at 2,859),
-# both full routes reached none (the route stage, V2's function pass).
-CLUSTER_ECO_FULL_REROUTE  := func check shift
+# falls back to the same full route when markers are left. The function
+# pass's full route reached no marker on MS2's database (V2), where its
+# incremental route had stayed at 1,126 (MS2). Neither mode is sure: V3's
+# check pass stayed at 2,859 markers routed incrementally and at about
+# 2,890 routed in full, in the same two places (the north-west corner's
+# hold cells, the drain chain on M4 in the south strip at x 180 to 260 um).
+CLUSTER_ECO_FULL_REROUTE  := func
 
 # Finish: setup misses left on the extracted wires are mended by SLVT
 # twins of their LVT cells up to this slack, each cell keeping the hold

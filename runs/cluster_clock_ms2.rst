@@ -329,13 +329,22 @@ database, six threads, started by hand with the flow's settings):
   in all) the next call passed the pin, went from 7,142 markers to
   2,876 in four passes and stayed at 2,859 from the 16th pass to the
   64th. The pass then took up all 48,831 wires and routed from the
-  guides.
-- Both of the incremental routes that failed (MS2's function pass,
-  V3's check pass) stopped improving at a fixed count within a few
-  passes and ran their remaining passes with no change, while both full
-  routes of the same cluster (route stage, V2's function pass) reached
-  no marker. On this cluster an incremental route of some thousand nets
-  is not a working repair step.
+  guides: 20,136 markers after the first pass, 2,917 after the ninth,
+  and between 2,880 and 2,930 up to the nineteenth, where it was
+  stopped.
+- The markers of the full route lie where MS2's did: 1,042 in the
+  north-west corner (y above 400 um, x below 240 um), where the 252
+  hold cells of the function pass and the 114 of the check pass stand,
+  and about 700 in the south strip at x 180 to 260 um, on M4 (272), M2
+  and M3, between the tiles' drain chain nets (``drain_chain``, 422 of
+  the sources there) and the result drain's head-bank clock leaves. So
+  the incremental route is not the cause: the full route of the same
+  placement fails too, and V2's full route, with 114 fewer cells in the
+  corner, passed. Two places are near their routing capacity after the
+  repair: the weight ingress 0 corner, with the hold cells that its
+  slot-to-data skew calls for, and the drain chain's descent into the
+  south strip beside the trunk's corner (where C4 left its markers
+  too).
 
 Run MS3 (``make signoff`` from a clean checkout, twelve cluster threads,
 started 15:31 UTC on ``773c2f4``; the checkout was moved to ``7d151bb``
