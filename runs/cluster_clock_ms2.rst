@@ -333,9 +333,9 @@ database, six threads, started by hand with the flow's settings):
   and between 2,880 and 2,930 up to the nineteenth, where it was
   stopped.
 - The markers of the full route lie where MS2's did: 1,042 in the
-  north-west corner (y above 400 um, x below 240 um), where the 252
+  north margin west of x = 240 um (921 of 2,877 in the last pass), where the 252
   hold cells of the function pass and the 114 of the check pass stand,
-  and about 700 in the south strip at x 180 to 260 um, on M4 (272), M2
+  and 794 in the south strip at x 180 to 260 um, on M4 (272), M2
   and M3, between the tiles' drain chain nets (``drain_chain``, 422 of
   the sources there) and the result drain's head-bank clock leaves. So
   the incremental route is not the cause: the full route of the same
