@@ -515,6 +515,9 @@ Whole domain, flat, sign-off netlists and  566.6 ps    86.7 ps     F2 (ST6,
 parasitics                                                         SC3)
 Cluster rebuilt with the tiles' input      555.6 ps    111.9 ps    F3 (ST7,
 slew limits, flat, sign-off netlists                               SC4)
+Taps timed on the spine's extracted        574.9 ps    88.9 ps     F4 (ST8,
+wire, flat, routed function-pass                                   V2)
+database with the flow's extraction
 =========================================  ==========  ==========  =============
 
 In F2 the latest flip-flop is a top register of the weight ingress

@@ -358,3 +358,40 @@ detailed route was killed by the kernel for memory after nine passes
 route of the same global route had ended with none at 26.2 GB, so the
 router does not repeat pass for pass at twelve threads. MS3 gave no
 cluster; it was stopped there.
+
+7. Flat timing of the new taps (run F4)
+=======================================
+
+No cluster with the new tap target has a final database, but V2's
+function-pass database (``5_4_eco_func.odb`` of commit ``7d151bb`` on
+MS2's build) is fully routed with no marker. The flat check
+(``scripts/flat_timing.tcl``, the sessions of ``make check-flat``) ran on
+its netlist and the flow's extraction of it, with MS2's final tile (ST8)
+in each of the sixteen instances, by a scratch script that set the
+check's inputs by hand. The database has neither the check pass, the
+shift pass nor the finish, and the extraction is the flow's, not
+sign-off's.
+
+=================  =========  ========  ==========  =======  ==================
+Corner and mode    Setup      Hold      Insertion   Skew     Verdict
+=================  =========  ========  ==========  =======  ==================
+SS, function       +3.7 ps    +13.3 ps  574.9 ps    88.9 ps  pass
+SS, shift          +247.9 ps  +13.3 ps  574.9 ps    88.9 ps  pass
+FF, function       +185.4 ps  -2.7 ps   429.7 ps    76.3 ps  fail on hold
+FF, shift          +541.7 ps  -2.7 ps   429.7 ps    76.3 ps  fail on hold
+=================  =========  ========  ==========  =======  ==================
+
+The port budgets' reference is the mean over the cluster's 8,793
+registers: 513.3 ps at SS, 381.2 ps at FF. The latest flip-flop is a
+data register of weight ingress 0 at both corners, the earliest an
+activation data register of ingress 2 (486.0 ps at SS). Against MS1
+(F3: 111.9 ps), the skew at SS is 23 ps smaller and inside the
+requirements' 100 ps with 11 ps to spare; the insertion rose by 19 ps
+to 574.9 ps, 20 ps inside 595 ps.
+
+The hold miss at FF is from ``u_tile_r3_c1/u_scale_accumulate.chain_out[66]_reg``
+into ``u_result_drain.g_head[2].group[194]_reg``, then at weight
+ingress 0's data registers; the check pass (V3) had read -1.5 ps on the
+same wires in the cluster alone, and that repair is the one whose route
+failed. These figures stand for the tap fix only: they are not a
+sign-off of the cluster.
