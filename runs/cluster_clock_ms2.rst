@@ -395,3 +395,10 @@ ingress 0's data registers; the check pass (V3) had read -1.5 ps on the
 same wires in the cluster alone, and that repair is the one whose route
 failed. These figures stand for the tap fix only: they are not a
 sign-off of the cluster.
+
+.. image:: img/cluster_route_v2.png
+   :width: 360
+   :alt: V2's routed function-pass database of the cluster
+
+The picture is V2's function-pass database (power and ground hidden),
+written by ``save_image`` in a scratch session and scaled down.
