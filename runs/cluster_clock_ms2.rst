@@ -402,3 +402,21 @@ sign-off of the cluster.
 
 The picture is V2's function-pass database (power and ground hidden),
 written by ``save_image`` in a scratch session and scaled down.
+
+8. What stays open from these runs
+==================================
+
+- The weight ingresses' slot registers are clocked 22 to 29 ps before
+  their data registers (ingresses 0 to 2, section 6). The tile already
+  delays its early clock gates to the latest gate's mean (specification,
+  clock tree); the cluster's clock-tree stage does not do so for the
+  ingresses' slot gates. Until it does, the ECO needs some 250 to 370
+  hold cells in the north-west corner.
+- The drain chain's descent into the south strip at x 180 to 260 um
+  held a third of the markers of each failed ECO route (MS2, V3), on M4,
+  M2 and M3 beside the result drain's head-bank clock leaves.
+- The cluster's detailed routes peak at 34 to 38 GB at twelve threads:
+  a run beside them on this 47 GB machine ended two of them (V1, MS3).
+- No final cluster database with the new taps exists, so neither
+  sign-off of the cluster nor flat timing on sign-off's extraction has
+  been run on it, and ``make handoff`` and the release wait on it.
