@@ -134,6 +134,10 @@ CLUSTER_CTS_DIAMETER      := 60
 CLUSTER_DELAY_CELL        := BUFx8_ASAP7_75t_L
 CLUSTER_DELAY_STEP        := 15
 CLUSTER_DELAY_LIMIT       := 12
+# Delay buffers at the clock pin of an early clock gate, at most
+# CLUSTER_GATE_BALANCE_LIMIT a gate, as the tile's tree stage does
+CLUSTER_GATE_BALANCE_CELL  := BUFx2_ASAP7_75t_SL
+CLUSTER_GATE_BALANCE_LIMIT := 6
 
 # Repair after the tree. Every input behind the ports needs 40 to 60 ps
 # of hold at FF (run R1), because its minimum delay of zero counts from
@@ -185,10 +189,12 @@ CLUSTER_DRT_RESUME     := 0
 # 5 ps, MS2's function pass put 486 hold buffers in, 299 of them after
 # every endpoint had reached 0 ps, nearly all at the 277 data registers
 # of weight ingress 0 in the north-west corner, where its route then
-# failed. 2 ps covers the 1.6 ps by which the flow's extraction read hold
-# better than sign-off's in MS1; the check pass after the function
-# pass's route repairs what the new wires take from it.
-CLUSTER_ECO_HOLD_MARGIN   := 2
+# failed; at 2 ps (run V2) flat timing of the routed pass read -2.7 ps of
+# hold at FF from a tile's chain_out register into a drain head bank,
+# where the pass's own estimate with the tiles' views had +1.4 ps (run
+# F4). The weight ingresses' slot gates are now balanced at the tree, so
+# the margin is 5 ps again, above the 4.1 ps between the two.
+CLUSTER_ECO_HOLD_MARGIN   := 5
 # Setup margin of the sizing pass after the ECO's hold repair: the ECO's
 # estimate read +18.2 ps where its extracted route read -2.8 ps (C10-E2)
 CLUSTER_ECO_SETUP_MARGIN  := 30
@@ -240,6 +246,7 @@ CLUSTER_LAYOUT_ENV = $(CLUSTER_ENV) CLOCK_MIN_LAYER=$(CLUSTER_CLOCK_MIN_LAYER) \
   CTS_ROOT_BUFFER=$(CLUSTER_CTS_ROOT_BUFFER) CTS_BUFFERS="$(CLUSTER_CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(CLUSTER_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CLUSTER_CTS_DIAMETER) \
   SPINE_WIRE_RC="$(CLUSTER_SPINE_RC)" CLOCK_DELAY_CELL=$(CLUSTER_DELAY_CELL) CLOCK_DELAY_STEP=$(CLUSTER_DELAY_STEP) CLOCK_DELAY_LIMIT=$(CLUSTER_DELAY_LIMIT) \
+  GATE_BALANCE_CELL=$(CLUSTER_GATE_BALANCE_CELL) GATE_BALANCE_LIMIT=$(CLUSTER_GATE_BALANCE_LIMIT) \
   CLOCK_GATE_SWAP="$(CLUSTER_CLOCK_GATE_SWAP)" CTS_LEAF_SLEW=$(CLUSTER_CTS_LEAF_SLEW) SLEW_MARGIN=$(CLUSTER_SLEW_MARGIN) \
   SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(CLUSTER_HOLD_BUFFERS) \
   HOLD_CELLS="$(CLUSTER_HOLD_CELLS)" \
@@ -291,7 +298,8 @@ CLUSTER_CTS_VARS    := CLUSTER_PAD_REGIONS CLUSTER_PAD_SITES CLUSTER_DONT_USE CL
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_CTS_ROOT_BUFFER CLUSTER_CTS_BUFFERS CLUSTER_CTS_CLUSTER_SIZE \
                        CLUSTER_CTS_DIAMETER CLUSTER_SPINE_RC CLUSTER_DELAY_CELL CLUSTER_DELAY_STEP CLUSTER_DELAY_LIMIT \
                        CLUSTER_SETUP_MARGIN CLUSTER_HOLD_MARGIN CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS \
-                       CLUSTER_CLOCK_GATE_SWAP CLUSTER_CTS_LEAF_SLEW CLUSTER_SLEW_MARGIN
+                       CLUSTER_CLOCK_GATE_SWAP CLUSTER_CTS_LEAF_SLEW CLUSTER_SLEW_MARGIN \
+                       CLUSTER_GATE_BALANCE_CELL CLUSTER_GATE_BALANCE_LIMIT
 CLUSTER_ROUTE_VARS  := CLUSTER_PAD_REGIONS CLUSTER_PAD_SITES CLUSTER_DONT_USE CLUSTER_SDC_FUNC CLUSTER_MIN_LAYER CLUSTER_MAX_LAYER \
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_GRT_ADJUSTMENT CLUSTER_GRT_LAYERS CLUSTER_GRT_ITERATIONS \
                        CLUSTER_GRT_SETUP_LIMIT CLUSTER_GRT_HOLD_LIMIT CLUSTER_GRT_OVERFLOW_LIMIT CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS \

@@ -38,6 +38,8 @@ set tap_nets [$property getValue]
 # under that name.
 set sink_tap   [dict create]
 set gated_nets {}
+set tap_gates  [dict create]
+set sink_gate  [dict create]
 foreach tap_net $tap_nets {
   set net [$block findNet $tap_net]
   if {$net eq "NULL"} {
@@ -50,11 +52,18 @@ foreach tap_net $tap_nets {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       dict set sink_tap [$inst getName] gates
+      # Gates are balanced within one unit behind one tap, whose
+      # registers feed each other
+      if {![regexp {^(g_[^.]+\.u_[^.]+|u_[^.]+)} [$inst getName] -> unit]} {
+        set unit [$inst getName]
+      }
+      dict lappend tap_gates "$tap_net $unit" [$inst getName]
       set gated [[$inst findITerm GCLK] getNet]
       lappend gated_nets [$gated getName]
       foreach load [$gated getITerms] {
         if {[$load isInputSignal]} {
           dict set sink_tap [[$load getInst] getName] $tap_net
+          dict set sink_gate [[$load getInst] getName] [$inst getName]
         }
       }
     } else {
@@ -329,6 +338,115 @@ proc delay_net {net group target {side nearest}} {
   return $added
 }
 
+# The tree builder balances a tap's gated branches apart from each other.
+# On MS2's extracted route the slot registers of weight ingress 0, behind
+# four slot gates, were clocked 29.2 ps before the data registers behind
+# its broadcast gate (21.9 to 25.1 ps in ingresses 1 and 2, 5.6 ps in
+# ingress 3), and the hold repair put most of its cells on the paths
+# between them. Delay buffers at the clock pin of each early gate bring
+# its registers up to the latest gated group of its unit and tap at SS,
+# the unit being the instance below the cluster (g_wgt[0].u_wgt_ingress,
+# u_result_drain, and so on): the step of one
+# buffer is measured at the earliest gate, then two rounds take the
+# nearest count.
+
+# Clock pins of the gated registers, found once
+proc gated_pins {} {
+  if {![info exists ::gated_pins]} {
+    set ::gated_pins {}
+    foreach pin [all_registers -clock_pins] {
+      if {[dict exists $::sink_gate [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        lappend ::gated_pins $pin
+      }
+    }
+  }
+  return $::gated_pins
+}
+
+# Mean of the midpoints between early and late arrival at SS, by gate
+proc gate_means {} {
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  foreach pin [gated_pins] {
+    set gate [dict get $::sink_gate [[sta::sta_to_db_inst [$pin instance]] getName]]
+    set arrival [clock_arrival $pin clk]
+    if {![dict exists $arrival ss]} {
+      utl::error FLW 94 "no clk arrival at SS on [get_full_name $pin]"
+    }
+    lassign [dict get $arrival ss] first last
+    dict lappend sums $gate [expr {($first + $last) / 2}]
+  }
+  set means [dict create]
+  dict for {gate values} $sums {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc delay_gate {gate count tag} {
+  set pin [get_pins $gate/CLK]
+  for {set index 1} {$index <= $count} {incr index} {
+    set name [string map {/ _ . _ \\ "" \[ _ \] _} $gate]_${tag}_$index
+    insert_buffer -buffer_cell $::env(GATE_BALANCE_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
+set means [gate_means]
+set gate_lines {}
+set targets [dict create]
+dict for {branch gates} $tap_gates {
+  set values [lmap gate $gates {dict get $means $gate}]
+  dict set targets $branch [tcl::mathfunc::max {*}$values]
+  lappend gate_lines [format "%-44s %2d gates, group means %.1f to %.1f ps at SS" $branch [llength $gates] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set gaps {}
+dict for {branch gates} $tap_gates {
+  foreach gate $gates {
+    lappend gaps [list $gate [expr {[dict get $targets $branch] - [dict get $means $gate]}]]
+  }
+}
+set earliest [lindex [lsort -real -decreasing -index 1 $gaps] 0]
+set gate_added [dict create]
+if {[lindex $earliest 1] > 0} {
+  set gate [lindex $earliest 0]
+  delay_gate $gate 1 gate_balance_0
+  dict set gate_added $gate 1
+  estimate_parasitics -placement
+  set step [expr {max(1.0, [dict get [gate_means] $gate] - [dict get $means $gate])}]
+  lappend gate_lines [format "one %s at a gate's clock pin: %.1f ps at SS" $::env(GATE_BALANCE_CELL) $step]
+  dict set means $gate [expr {[dict get $means $gate] + $step}]
+  foreach round {1 2} {
+    dict for {branch gates} $tap_gates {
+      foreach gate $gates {
+        set count [expr {int(floor(([dict get $targets $branch] - [dict get $means $gate]) / $step + 0.5))}]
+        set done  [expr {[dict exists $gate_added $gate] ? [dict get $gate_added $gate] : 0}]
+        set count [expr {min($count, $::env(GATE_BALANCE_LIMIT) - $done)}]
+        if {$count > 0} {
+          delay_gate $gate $count gate_balance_$round
+          dict incr gate_added $gate $count
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set means [gate_means]
+  }
+}
+dict for {branch gates} $tap_gates {
+  set values [lmap gate $gates {dict get $means $gate}]
+  set count 0
+  foreach gate $gates {
+    if {[dict exists $gate_added $gate]} {
+      incr count [dict get $gate_added $gate]
+    }
+  }
+  lappend gate_lines [format "%-44s %2d delay buffers, group means now %.1f to %.1f ps at SS" $branch $count \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts [join $gate_lines \n]
+set built [clock_figures]
+
 # The tree builder balances no gated branch against the tap's own
 # registers, which came out 150 ps ahead in the north margin and left
 # thousands of hold misses on the scan and data paths between them. Each
@@ -434,6 +552,9 @@ foreach {stage figures} [list "tree as built" $built "with tap delay" $balanced 
 dict for {tap_net count} $delay_buffers {
   puts $report [format "%-20s %3d delay buffers (%s)" $tap_net $count $::env(CLOCK_DELAY_CELL)]
 }
+puts $report ""
+puts $report "Clock gates balanced within each unit and tap ($::env(GATE_BALANCE_CELL)), placement parasitics"
+puts $report [join $gate_lines \n]
 close $report
 
 set counts [cell_counts]
