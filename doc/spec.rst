@@ -470,6 +470,18 @@ on the global routes is split by a second driver on the same parent net
 (40 ps on the placement estimate at the cluster), since sign-off bounds
 the slew at register clock pins at 60 ps at TT.
 
+At the cluster the taps' trees balance each unit's clock gates apart too:
+on run MS2's extracted route weight ingress 0's slot registers, behind
+its four slot gates, were clocked 29.2 ps before its data registers,
+behind the broadcast gate, and most of the ECO's hold cells stood on the
+paths between them. Each unit's gates behind one tap (a weight or
+activation ingress, the result drain) are therefore balanced the same
+way, to the unit's latest gate, with one ``BUFx2`` (SLVT) step measured
+at the earliest gate and two rounds to the nearest count. On the clock
+tree views of MS4's tile (run T1, placement estimate) one buffer was
+worth 18.6 ps and the weight ingresses' gate means came from 20 to 27 ps
+apart to 4 to 14 ps, with 16 buffers.
+
 The budgets below are read on the propagated tree without the 5% early
 and late derates, which apply to the timing checks alone.
 

@@ -166,8 +166,12 @@ CLUSTER_GRT_ITERATIONS    := 10
 # south-east corner: MS1 read -22.2 ps there at global route and +30.0 ps
 # on the extracted wires before the ECO stage. With the spine timed on
 # its routed wire the same paths read -54.9 ps at global route (run
-# C12-GR), where -47 had stopped the run.
-CLUSTER_GRT_SETUP_LIMIT   := -60
+# C12-GR), where -47 had stopped the run. The clock gates' balance delays
+# the weight ingresses' slot registers, where chains end, by up to
+# 18.6 ps: on the tile's clock-tree views the same path, from
+# g_wgt[0].u_wgt_ingress.g_slot[3].beat[71]_reg to scan_out[115], read
+# -61.1 ps (run T1, launched at 498.3 ps).
+CLUSTER_GRT_SETUP_LIMIT   := -75
 CLUSTER_GRT_HOLD_LIMIT    := -25
 CLUSTER_GRT_OVERFLOW_LIMIT := 0
 # Passes of the detailed router before it stops, empty for no limit (the
