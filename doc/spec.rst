@@ -478,7 +478,7 @@ paths between them. Each unit's gates behind one tap (a weight or
 activation ingress, the result drain) are therefore balanced the same
 way, to the unit's latest gate, with one ``BUFx2`` (SLVT) step measured
 at the earliest gate and two rounds to the nearest count. On the clock
-tree views of MS4's tile (run T1, placement estimate) one buffer was
+tree views of MS4's tile (run C13-CTS, placement estimate) one buffer was
 worth 18.6 ps and the weight ingresses' gate means came from 20 to 27 ps
 apart to 4 to 14 ps, with 16 buffers.
 

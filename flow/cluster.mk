@@ -170,7 +170,7 @@ CLUSTER_GRT_ITERATIONS    := 10
 # the weight ingresses' slot registers, where chains end, by up to
 # 18.6 ps: on the tile's clock-tree views the same path, from
 # g_wgt[0].u_wgt_ingress.g_slot[3].beat[71]_reg to scan_out[115], read
-# -61.1 ps (run T1, launched at 498.3 ps).
+# -61.1 ps (run C13-GR, launched at 498.3 ps).
 CLUSTER_GRT_SETUP_LIMIT   := -75
 CLUSTER_GRT_HOLD_LIMIT    := -25
 CLUSTER_GRT_OVERFLOW_LIMIT := 0
