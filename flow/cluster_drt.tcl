@@ -86,6 +86,11 @@ set violations [marker_count $reports/5_3_route_drc.rpt]
 puts "detailed route: $violations violations"
 file rename -force $partial $build/5_3_route.odb
 
-if {$violations > 0 && $limit eq ""} {
+# A few markers may stay: the ECO's function pass takes up every signal
+# wire but the spine's and routes again from the guides, and the ECO
+# stage fails on any marker of its own route
+if {$violations > $::env(DRT_MARKER_LIMIT) && $limit eq ""} {
   utl::error FLW 62 "$violations routing violations remain, see 5_3_route_drc.rpt"
+} elseif {$violations > 0} {
+  utl::warn FLW 65 "$violations routing violations remain (limit $::env(DRT_MARKER_LIMIT)), for the ECO's full route"
 }
