@@ -125,8 +125,18 @@ set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corn
 # The other passes repair only where setup is missed or hold lies below
 # the ECO's margin: the flow's extraction read hold 1.6 ps better than
 # sign-off's in MS1 (+5.1 ps against +3.5 ps at FF).
-if {$pass ne "func" && $setup_worst >= 0 && $hold_worst >= $::env(ECO_HOLD_MARGIN)
-    && [slew_misses] == 0 && [dict size $marked] == 0} {
+#
+# A later pass takes its input as it is where setup is met, hold is at
+# least ECO_ACCEPT_HOLD and no limit is missed, and where only limits are
+# missed it repairs them alone, without margin. Every incremental route of
+# a later pass has stayed at hundreds of markers in the south strip and
+# the north margin (MS2: 1,126; V3: 2,859; MS4's check pass: 999 after
+# 33 cells, then 999 in its full route as well), while both full routes
+# of a function pass ended clean (V2, MS4); the fewer nets a later pass
+# routes again, the better its chance.
+set limits_only [expr {$pass ne "func" && $setup_worst >= 0 && $hold_worst >= $::env(ECO_ACCEPT_HOLD)
+                       && [dict size $marked] == 0}]
+if {$limits_only && [slew_misses] == 0} {
   lappend lines "nothing to repair"
   set report [open $reports/5_4_eco_${pass}_summary.txt w]
   puts $report [join $lines \n]
@@ -275,6 +285,10 @@ if {$pass eq "func"} {
   }
 }
 
+if {$limits_only} {
+  lappend lines "limits only: setup and hold taken as they are"
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+} else {
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
 if {[worst_slack -max -corner ss] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
@@ -290,6 +304,7 @@ set_dont_use $::env(HOLD_CELLS)
 # more by sizing, with the margin of the tree stage.
 if {[worst_slack -max -corner ss] < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
+}
 }
 lappend lines [timing_line "repaired"]
 
