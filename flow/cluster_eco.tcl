@@ -136,6 +136,60 @@ set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corn
 # routes again, the better its chance.
 set limits_only [expr {$pass ne "func" && $setup_worst >= 0 && $hold_worst >= $::env(ECO_ACCEPT_HOLD)
                        && [dict size $marked] == 0}]
+
+# Drivers of the pins that miss a slew or capacitance limit take their
+# SLVT twin in place: the same footprint and pins, so that no cell moves
+# and no wire changes. Returns the names swapped.
+proc swap_limit_drivers {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set swapped {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set from [[$inst getMaster] getName]
+    if {[$inst isBlock] || ![regsub {_ASAP7_75t_(L|R)$} $from _ASAP7_75t_SL to]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master ne "NULL" && [lsearch -exact $swapped [$inst getName]] < 0} {
+      $inst swapMaster $master
+      lappend swapped [$inst getName]
+    }
+  }
+  return $swapped
+}
+
+if {$limits_only && [slew_misses] > 0} {
+  set swapped [swap_limit_drivers]
+  lappend lines [format "limits only: %d drivers swapped to their SLVT twin in place (%s)" \
+    [llength $swapped] [join $swapped " "]]
+  lappend lines [timing_line "swapped"]
+  puts [join $lines \n]
+  set setup_worst [worst_slack -max -corner ss]
+  set hold_worst [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+  if {[slew_misses] == 0 && $setup_worst >= 0 && $hold_worst >= $::env(ECO_ACCEPT_HOLD)} {
+    lappend lines "no cell moved and no wire changed"
+    set report [open $reports/5_4_eco_${pass}_summary.txt w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+    write_db $output
+    exit
+  }
+}
 if {$limits_only && [slew_misses] == 0} {
   lappend lines "nothing to repair"
   set report [open $reports/5_4_eco_${pass}_summary.txt w]
