@@ -207,8 +207,11 @@ CLUSTER_DRT_MARKER_LIMIT := 20
 CLUSTER_ECO_HOLD_MARGIN   := 5
 # The hold that a later pass (check, shift) accepts on the new wires
 # without repair: the 1.6 ps by which the flow's extraction read hold
-# better than sign-off's in MS1, rounded up
-CLUSTER_ECO_ACCEPT_HOLD   := 2
+# better than sign-off's in MS1 (first 2 ps, rounded up; MS4's shift pass
+# read +1.74 ps at m_res_tlast_reg and its incremental route then went
+# the way of the check pass's, so the measured figure stands; sign-off
+# judges the result)
+CLUSTER_ECO_ACCEPT_HOLD   := 1.6
 # Setup margin of the sizing pass after the ECO's hold repair: the ECO's
 # estimate read +18.2 ps where its extracted route read -2.8 ps (C10-E2)
 CLUSTER_ECO_SETUP_MARGIN  := 30
