@@ -17,11 +17,12 @@ as a macro, feeds its AXI4-Stream ports from a neighbouring partition,
 chains the register rings of all its clusters, and supplies power on M9
 only. Everything below applies to each copy alike.
 
-The cluster and its tile are signed off (run MS1: sign-off runs SC4
-and ST7, one ``make signoff`` from a clean checkout of commit
-``5e0c948``); section 11 lists what stays open. Figures name the run
-that gave them; those of the final database come from MS1's build, and
-the port tables of section 4.3 from the hand-off SDC sessions on it.
+The cluster and its tile are signed off (run MS4: sign-off runs SC6
+and ST10, commits ``71c7502`` to ``57be6de``, record
+``runs/cluster_signoff_ms4.rst``); section 11 lists what stays open.
+Figures name the run that gave them. The views and port tables of
+sections 4.3 and 10 still come from run MS1's build (SC4, ST7, commit
+``5e0c948``), since ``make handoff`` has not run on MS4's databases.
 Every other figure is fixed by the specification, the interface document
 or the frozen floorplan. Times are at SS (0.63 V, 100 C) for setup and
 at FF (0.77 V, 0 C) for hold, with the 5% early and late derates and
@@ -459,24 +460,22 @@ the chip's timing is not run here.
 11 What is not signed off
 =========================
 
-Both levels pass sign-off (SC4, ST7). The items below are open, each
+Both levels pass sign-off (SC6, ST10). The items below are open, each
 with its run; they stand in ``signoff/pending`` as the project's own
 rows.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Flat setup at SS, function mode            +3.7 ps with the budgets' reference
-                                            found as sign-off finds it (F3-r; F3
-                                            read -10.6 ps with the tiles' flip-flops
-                                            counted into the reference)
-Skew across the ``clk`` domain              111.9 ps at SS flat against 100 ps (F3);
-                                            the rebuilds with the fixed tap target
-                                            (MS2, MS3) stopped before a final
-                                            cluster (ECO route, memory)
+Flat timing on MS4's sign-off netlists      passes at SS and FF in both modes (F5):
+and parasitics                              setup +3.7 ps at SS, hold +1.4 ps at FF,
+                                            insertion 550.1 ps, skew 86.4 ps at SS;
+                                            kept here as a row of its own, since the
+                                            hold margin is thin
 Views against flat timing                   8.5 ps at ``scan_in``, 11.2 ps at
                                             ``scan_out`` against 8 ps on MS1's views;
                                             6.5 ps with the new writers (H1, by
-                                            hand), not yet built by make handoff
+                                            hand), not yet built by make handoff;
+                                            MS4's views not built
 Abutment, chip-level spacing and bumps      not analysed
 ==========================================  ==========================================

@@ -530,6 +530,8 @@ slew limits, flat, sign-off netlists                               SC4)
 Taps timed on the spine's extracted        574.9 ps    88.9 ps     F4 (ST8,
 wire, flat, routed function-pass                                   V2)
 database with the flow's extraction
+Gates balanced in each unit, flat,         550.1 ps    86.4 ps     F5 (ST10,
+sign-off netlists and parasitics                                   SC6)
 =========================================  ==========  ==========  =============
 
 In F2 the latest flip-flop is a top register of the weight ingress

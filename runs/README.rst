@@ -80,4 +80,13 @@ V3       mxu_cluster  ECO check pass  n/a       n/a        -1.5      n/a        
 MS3      both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_clock_ms2.rst``
 ST9      mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_clock_ms2.rst``
 F4       both, flat   V2's database   +3.7      0.0        -2.7      n/a        n/a    n/a           ``cluster_clock_ms2.rst``
+C13-CTS  mxu_cluster  clock tree      +13.3     0.0        +9.2      n/a        n/a    387 x 421 um  ``cluster_signoff_ms4.rst``
+C13-GR   mxu_cluster  global route    -61.1     -114.2     -2.3      0          n/a    387 x 421 um  ``cluster_signoff_ms4.rst``
+C14-CTS  mxu_cluster  clock tree      +11.7     0.0        -20.2     n/a        n/a    387 x 421 um  ``cluster_signoff_ms4.rst``
+C14-GR   mxu_cluster  global route    -49.9     -85.7      -2.9      0          n/a    387 x 421 um  ``cluster_signoff_ms4.rst``
+MS4      both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_signoff_ms4.rst``
+ST10     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``cluster_signoff_ms4.rst``
+C14      mxu_cluster  routed, finish  +8.7      0.0        +2.2      0          0      387 x 421 um  ``cluster_signoff_ms4.rst``
+SC6      mxu_cluster  sign-off PASS   +8.7      0.0        +2.2      n/a        0      387 x 421 um  ``cluster_signoff_ms4.rst``
+F5       both, flat   sign-off views  +3.7      0.0        +1.4      n/a        n/a    n/a           ``cluster_signoff_ms4.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================
