@@ -237,9 +237,15 @@ Against the requirements: insertion 550.1 ps against 595 ps, skew
 5. What stays open
 ==================
 
-- ``make handoff`` has not run on MS4's databases: the hand-off views,
-  their check against flat timing and the integration tables are MS1's.
-  The release is not cut.
+- ``make handoff`` has not completed on MS4's databases: started at
+  04:32 on commit ``58fac82`` in MS4's build (eight threads, beside the
+  CI run), it wrote the tile's three hand-off views (each 2,810 setup
+  and hold tables over seven slews) and the cluster's abstract, took
+  930 s for the cluster's SS view, and was stopped at 05:00 with the FF
+  and TT views, the stand-alone SDCs and the views' check not run, since
+  the session was ending. The hand-off views, their check against flat
+  timing and the integration tables are therefore still MS1's. The
+  release is not cut.
 - MS4 is not one uninterrupted ``make signoff``: its cluster detailed
   route and its ECO's check and shift passes each stopped the flow once,
   and the flow was changed and resumed in the same build folder
