@@ -288,9 +288,10 @@ check-handshake-bad: $(OWN_BAD)/handshake.tcl
 
 .PHONY: handoff-sdc check-handoff check-handoff-bad
 
-# Runs whose databases the views come from, named in each SDC's head
-HANDOFF_RUN_TILE    ?= MS1
-HANDOFF_RUN_CLUSTER ?= MS1
+# Runs whose databases the views come from, named in each SDC's head:
+# the release build of 1.0
+HANDOFF_RUN_TILE    ?= MS5
+HANDOFF_RUN_CLUSTER ?= MS5
 
 # Stand-alone SDC of each level, mode and corner beside the views, each
 # timed against the project's own constraints
