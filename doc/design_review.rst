@@ -39,11 +39,13 @@ the run table of ``runs/``.
    * - DR-2
      - Serious
      - The array stage with a 256-term tree and a carry-propagate adder
-       needs about 990 ps at SS before derating, against 913 ps.
+       needs about 990 ps at SS before derating by the plan's estimate,
+       against 913 ps.
      - The plane sum stays in carry-save form, the tree is split in two
        stages (A1, A2) and the carry-propagate add is in the accumulate
        stage.
-     - Tile placement run, worst A1, A2 and S paths in its record
+     - Run P1 (setup +58.1 ps at SS, the accumulate loop 315 ps to
+       spare); tile setup at sign-off, run ST10 (+1.3 ps)
    * - DR-3
      - Serious
      - With every flip-flop gated and a synchronous reset, a credit
@@ -107,24 +109,25 @@ the run table of ``runs/``.
        the synthesized area starts at 62 to 65%.
      - Starting utilization is counted on the netlist with scan
        flip-flops, and the side is sized from it.
-     - Floorplan check in CI on the placed tile
+     - ``make tile-check-floorplan`` (run P1, 57.75%, all 42 items
+       passed), which ``make test`` also runs on the globally placed tile
    * - DR-11
      - Moderate
      - One source per supply point and 2.0% for the cluster read about
-       2.4% of drop.
+       2.4% of drop in the plan's estimate.
      - 0.75% in the tile and 2.25% in the cluster; supply points modelled
        as sources over their 16 um pad footprints.
-     - ``signoff ir``: tile 0.205% in run ST3; cluster in run SC1
-       (``runs/tile_route_t2.rst``, ``runs/cluster_route_c3.rst``)
+     - ``signoff ir``: tile 0.205% in run ST3, cluster 1.16% in run SC1
+       and 1.29% in run SC6
    * - DR-12
      - Minor
      - The trunk to the far tile and a tile branch through a small gate
        leave little of the 595 ps.
      - 350 ps for the trunk and H-tree, 220 ps inside the tile; gates
        sized for their fan-out.
-     - ``make check-flat`` on the sign-off outputs of both levels (run
-       F1); estimates in runs C3 and C4 put the far flip-flop about 20 ps
-       beyond 595 ps, listed in ``signoff/pending``
+     - ``make check-flat`` on the sign-off outputs of both levels:
+       644.9 ps in run F1, and 550.1 ps at SS, within 595 ps, in run F5
+       (ST10 and SC6)
    * - DR-13
      - Minor
      - A free-running round robin in the scale-and-accumulate unit serves
@@ -227,7 +230,7 @@ documents. The findings and their fixes are below.
      - Stated that budgets count from the mean clock arrival at the
        registers (``at_mean_arrival``), with minimum delays of 0 and every
        port of an interface, tready included, on its figure.
-     - ``signoff sdc`` and ``slack`` on the cluster
+     - ``signoff sdc`` and ``slack`` on the cluster, run SC6
    * - DR-22
      - Moderate
      - In MXFP4 the last hold register is loaded on the edge at which it
@@ -239,13 +242,16 @@ documents. The findings and their fixes are below.
      - The forward order and the ingress reports had no budget across up
        to 550 um.
      - Budgets added (specification, section 12), one cycle each.
-     - Cluster placement run, worst paths in its record
+     - Runs C1 and C2 (worst routed paths in their records); setup of
+       run SC6 (+8.7 ps, sequencer to weight ingress 3)
    * - DR-24
      - Moderate
      - Six tile chains hold at most 6,000 flip-flops, about the tile's count
        at depth 8 and fewer than it needs at depth 10.
      - Chain counts set from the flip-flop count of the first synthesis.
-     - Floorplan check (chain lengths) on the placed tile
+     - ``make tile-check-floorplan`` (chain lengths, run P1);
+       ``check-scan-tile`` (seven chains of 926 to 927 flip-flops in run
+       MS1, passed again in MS4)
    * - DR-25
      - Minor
      - ``STATUS`` could show the image from before a compute reset, or an
@@ -274,19 +280,22 @@ documents. The findings and their fixes are below.
        ``test_mode`` pin.
      - The tile's reset register is a scan flip-flop; the bypass serves the
        cluster's own logic.
-     - Scan shift simulation (first full pass)
+     - ``test=test_mode``; ``check-scan-tile`` and
+       ``check-scan-cluster`` (runs MS1 and MS4)
    * - DR-30
      - Minor
      - The floorplan gave no sizes.
      - Sizes derived from the first synthesis (specification, section 8).
-     - Floorplan check in CI
+     - ``make tile-check-floorplan`` (run P1, and in ``make test``);
+       ``make check-cluster-floorplan`` (runs MS1 and MS4)
    * - DR-31
      - Minor
      - Wrong cross-reference to the arithmetic.
      - Corrected.
-     - None needed
+     - No run or test covers a cross-reference. The arithmetic it
+       points to is covered by ``test=formats`` and ``test=specials``.
 
-Twelve questions on points that two engineers could build differently
+Eleven questions on points that two engineers could build differently
 were settled in the documents: the meaning of "presented at edge x",
 the order of ``cmd_clear`` and a job's first beats, the moment a job takes
 its configuration (at hand-over), the ring-reset edges and header rule,
@@ -294,7 +303,8 @@ the compute-reset release edges, the minimum reset pulse (three cycles),
 writes to read-only registers (code 2), port minimum delays, the
 independence of the streams, one synchronizer per reset, and element NaNs
 (the packer marks the block with scale 0xFF). The chain polarity is left
-to the scan shift simulation, which flushes every chain.
+to the scan shift simulation (``check-scan-tile``, ``check-scan-cluster``),
+which flushes every chain.
 
 4 Findings from tests
 =====================
@@ -374,8 +384,9 @@ alone, with no other document of the project.
      - The document gave 24,155 and 24,156 tile cells, a north margin at
        44% against a 45% fill, and 57.75% starting utilization against a
        58% target without a tolerance.
-     - 24,156 throughout; 44% is the fill after rounding to whole rows;
-       the floorplan check allows 58% within 1 point.
+     - 24,155, the count of run S1, throughout; 44% is the fill after
+       rounding to whole rows; the floorplan check allows 58% within 1
+       point.
      - ``make tile-check-floorplan``
 
 
@@ -404,10 +415,10 @@ answers are below. Rows marked open stay on the list of closure work.
        global route) and 42 ps outside the tile as in F1, the balanced
        tile (40.1 ps at global route, T4) would leave the domain near
        108 ps against 100 ps.
-     - Open. The routed tile of T4 and flat timing on the rebuilt
-       cluster decide it; balancing on extracted wires in the ECO stage
-       is the next step if the routed tile grows as before.
-     - ``make check-flat`` on the rebuilt levels (not run yet)
+     - Closed. The routed tile of T4 read 31.4 ps of skew at SS, below
+       its 40.1 ps at global route.
+     - ``make check-flat``, run F5 on ST10 and SC6 (skew 86.4 ps and
+       insertion 550.1 ps at SS)
    * - DR-39
      - Moderate
      - A gate 1 ps early would get a 20 ps buffer and become the latest
@@ -430,17 +441,19 @@ answers are below. Rows marked open stay on the list of closure work.
      - The routing abstract keeps the exact M5 shapes within 1.0 um of
        every M5 signal pin inside the tile, and the blockage leaves that
        window open.
-     - Cluster floorplan log (one window a tile); detailed route of the
-       rebuilt cluster (not run yet)
+     - Cluster floorplan log (one window a tile); the route of run C14,
+       with no marker after the ECO's full route, and sign-off ``lvs``
+       and ``routing`` of run SC6, both clean
    * - DR-42
      - Moderate
      - In the 0.3 um bands the cluster router sees free M5 between the
        tile's shapes, which the delivered abstract obstructs whole, so a
        check against the delivered abstract could report shapes there.
-     - Open. The merged stream holds the tile's real shapes, which the
+     - Closed. The merged stream holds the tile's real shapes, which the
        deck checks; the bands hold only the exact shapes the router must
        avoid.
-     - Sign-off ``drc`` and ``lvs`` of the rebuilt cluster (not run yet)
+     - Sign-off ``drc`` and ``lvs`` of the cluster, run SC6 (0 DRC
+       markers, LVS clean)
    * - DR-43
      - Minor
      - A via cut under a 0.16 um spine wire, or several 0.032 um cuts

@@ -50,11 +50,11 @@ Name                       Value    Meaning
 
 Depths of 6 and 7 are not used: a resident MXFP4 job then reaches K = 3
 at most, where the result port bounds the rate to 384 MACs per cycle. The
-first synthesis of the tile gave 23,121 cells (5,939 flip-flops) at depth
-8 and 24,156 cells (6,483 flip-flops) at depth 10, so depth 10 brings the
-tile nearest its estimate of 28,000 cells; it stays 14% below it, and no
-logic is added to close the gap. Seven chains of at most 927 flip-flops
-hold the tile's 6,483.
+first synthesis of the tile (run S1) gave 23,121 cells (5,939 flip-flops)
+at depth 8 and 24,155 cells (6,483 flip-flops) at depth 10, so depth 10
+brings the tile nearest its estimate of 28,000 cells. It stays 14% below
+it, and no logic is added to close the gap. Seven chains of at most 927
+flip-flops hold the tile's 6,483.
 
 3 Arithmetic
 ============
@@ -374,20 +374,21 @@ the south edge. The clock pin is on M5 at the tile centre, so the tile's
 tree starts at the middle of its sinks.
 
 The side follows from the first synthesis at depth 10, as the table
-shows.
+shows with the run that gave each figure (the synthesis S1 and the
+floorplan report of the first placement P1).
 
-===============================  ======================================
-Item                             Value
-===============================  ======================================
-Synthesized cell area            3,625.0 um2 (24,156 cells)
-Scan swap                        473.3 um2 (6,483 x 0.073 um2)
-Area entering placement          4,098.3 um2
-Core side at 58%                 84.06 um, rounded up to 312 rows of
+===============================  ======================================  =====
+Item                             Value                                   Run
+===============================  ======================================  =====
+Synthesized cell area            3,625.0 um2 (24,155 cells)              S1
+Scan swap                        473.3 um2 (6,483 x 0.073 um2)           P1
+Area entering placement          4,098.3 um2                             P1
+Core side at 58%                 84.06 um, rounded up to 312 rows of     P1
                                  0.270 um: 84.24 um
-Starting utilization             57.75% (the floorplan check allows
+Starting utilization             57.75% (the floorplan check allows      P1
                                  58% within 1 point)
-Die side                         86.40 um (1.08 um margin each side)
-===============================  ======================================
+Die side                         86.40 um (1.08 um margin each side)     P1
+===============================  ======================================  =====
 
 8.2 Cluster
 -----------
@@ -425,13 +426,16 @@ cluster routes signals to M7; M8 and M9 carry power only.
 
 The cluster flow reads a routing abstract of the tile, in which M5 is
 obstructed only by its exact shapes within 0.3 um of the north and south
-edges, beside the M5 pins. A top-level M5 blockage covers the rest of each
-tile. The global router halves the tracks of a transition layer over any
-macro obstruction of the layer below that spans two gcells, and M6 is one
-(its via landing from M7 is wider than 80% of its pitch). With the
-complete abstract it counted 4 of the 9 M6 tracks in each gcell over a
-tile, where the detailed router has all of them. The complete abstract is
-the one delivered, and sign-off reads it.
+edges, beside the M5 pins there, and within 1.0 um of every M5 signal pin
+inside the tile (the clock pin at its centre). A top-level M5 blockage
+covers the rest of each tile and leaves those windows open. The global
+router halves the tracks of a transition layer over any macro obstruction
+of the layer below that spans two gcells, and M6 is one (its via landing
+from M7 is wider than 80% of its pitch). With the complete abstract it
+counted 4 of the 9 M6 tracks in each gcell over a tile, where the
+detailed router has all of them (record "Runs C5 and C6: cluster clock
+and routing", section 2). The complete abstract is the one delivered, and
+sign-off reads it.
 
 9 Clock tree
 ============
@@ -448,22 +452,25 @@ stand at most 200 um apart. Clock nets may route from M4 up, and the
 router lays the trunk and the H-tree on M4 and M5 at their minimum width,
 where the rule sets no width; only short runs of the tiles' drivers take
 M6 and M7 at 0.16 um (run MS1's final layout: 191.9 um of
-``clock_trunk_0_net`` on M4). Extracted, that wire has 18.5 ohm and
-0.109 fF a micrometre, and the clock tree stage and the global route time
-the spine with those figures. A global route with clock nets held to M6
-and M7 put the spine there, with 25 overflows on those layers (run G1, on
-MS1's clock tree); that route was not taken further. Its buffers, the tiles' drivers, the taps and every tree buffer
-and clock gate at both levels are SLVT cells, which are under 2% of the
-cells against the 32% SLVT limit. The top's own flip-flops hang on taps
-delayed to the tiles' mean arrival. Port budgets count from the mean clock
-arrival at the registers (interface, section 4), never from the clock
-port's edge.
+``clock_trunk_0_net`` on M4). Extracted in run MS1, that wire has
+18.5 ohm and 0.109 fF a micrometre, and the clock tree stage and the
+global route time the spine with those figures. A global route with clock
+nets held to M6 and M7 put the spine there, with 25 overflows on those
+layers (run G1, on MS1's clock tree); that route was not taken further.
+Its buffers, the tiles' drivers, the taps and every tree buffer and clock
+gate at both levels are SLVT cells. The SLVT share that ``check-vt``
+counted in run MS1, these cells included, is 3.5% of the tile's cells
+(1,013 of 28,810) and 1.6% of the cluster top's (688 of 43,400). The
+top's own flip-flops hang on taps delayed to the tiles' mean arrival.
+Port budgets count from the mean clock arrival at the registers
+(interface, section 4), never from the clock port's edge.
 
 Inside the tile the tree builder balances the clock gates as sinks of the
-upper tree, but not the subtrees below them. The registers behind one
-gate lie within about 15 ps of each other, while the gates' means spread
-over 36 ps at SS on the placement estimate. After the tree is built, each
-early gate gets delay buffers (``BUFx2``, SLVT, about 20 ps each at SS) at
+upper tree, but not the subtrees below them. On the global routes of run
+T3 the registers behind one gate lay within about 15 ps of each other,
+and on the placement estimate of run T4 the means of the 67 gates spread
+from 170.9 to 207.3 ps at SS. After the tree is built, each early gate
+gets delay buffers (``BUFx2``, SLVT, 19.8 ps each at SS in run T4) at
 its clock pin until its registers' mean reaches the latest gate's, at most
 six a gate. A tree leaf whose registers see more than 45 ps of slew at SS
 on the global routes is split by a second driver on the same parent net
@@ -480,7 +487,9 @@ way, to the unit's latest gate, with one ``BUFx2`` (SLVT) step measured
 at the earliest gate and two rounds to the nearest count. On the clock
 tree views of MS4's tile (run C13-CTS, placement estimate) one buffer was
 worth 18.6 ps and the weight ingresses' gate means came from 20 to 27 ps
-apart to 4 to 14 ps, with 16 buffers.
+apart to 4 to 14 ps, with 4, 6, 4 and 4 buffers on the four weight
+ingresses and one on the result drain. MS4's own clock-tree stage (run
+C14-CTS) put 4, 5, 4 and 4 on the weight ingresses and one on the drain.
 
 The budgets below are read on the propagated tree without the 5% early
 and late derates, which apply to the timing checks alone.
@@ -504,7 +513,7 @@ and the latest top register.
 =========================================  ==========  ==========  =============
 Stage                                      Insertion   Skew        Run
 =========================================  ==========  ==========  =============
-Tile, LVT tree, global route               240.1 ps    50.7 ps     T2
+Tile, LVT tree, clock-tree stage           240.1 ps    50.7 ps     T2
 Tile, LVT tree, routed                     258.5 ps    76.2 ps     T2
 Tile, SLVT tree, global route              211.2 ps    51.7 ps     T3
 Tile, SLVT tree and gates balanced,        220.3 ps    40.1 ps     T4
