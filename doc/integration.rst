@@ -19,12 +19,11 @@ only. Everything below applies to each copy alike.
 
 The cluster and its tile are signed off (run MS4: sign-off runs SC6
 and ST10, commits ``71c7502`` to ``57be6de``, record
-``runs/cluster_signoff_ms4.rst``); section 11 lists what stays open.
-Figures name the run that gave them. The views and port tables of
-sections 4.3 and 10 still come from run MS1's build (SC4, ST7, commit
-``5e0c948``), since ``make handoff`` has not run on MS4's databases.
-Every other figure is fixed by the specification, the interface document
-or the frozen floorplan. Times are at SS (0.63 V, 100 C) for setup and
+``runs/cluster_signoff_ms4.rst``), and the views of sections 4.3 and 10
+come from ``make handoff`` on MS4's databases (run H2). Section 11 lists
+what stays open. Figures name the run that gave them, and every other
+figure is fixed by the specification, the interface document or the
+frozen floorplan. Times are at SS (0.63 V, 100 C) for setup and
 at FF (0.77 V, 0 C) for hold, with the 5% early and late derates and
 30 ps (setup) and 8 ps (hold) of clock uncertainty, unless stated
 otherwise. Runs are named as in the run records.
@@ -86,24 +85,24 @@ flip-flops hang on taps delayed to the tiles' mean arrival
 =================================================  ===========  ===========  =========
 Figure                                             SS (ps)      FF (ps)      Run
 =================================================  ===========  ===========  =========
-``clk``, mean arrival at the port registers        496.5        363.4        SC4
-``clk``, latest flip-flop of the domain, tiles in  555.6        412.8        F3
-``clk``, skew across the domain, tiles in          111.9        90.1         F3
-``ring_clk``, mean arrival at the port registers   71.6         46.7         SC4
+``clk``, mean arrival at the port registers        509.6        369.6        SC6
+``clk``, latest flip-flop of the domain, tiles in  550.1        410.5        F5
+``clk``, skew across the domain, tiles in          86.4         76.9         F5
+``ring_clk``, mean arrival at the port registers   71.6         46.6         SC6
 =================================================  ===========  ===========  =========
 
 The mean arrivals are those of the sign-off command's port-skew check.
 The latest flip-flop and the skew are read without derates, as the
-specification (section 9) reads its limits of 595 ps and 100 ps. F3
-meets the insertion limit and misses the skew limit (section 11); the
-earliest register of the domain is a port register of the activation
-ingress at 443.7 ps at SS.
+specification (section 9) reads its limits of 595 ps and 100 ps, and F5
+meets both. The latest flip-flop at SS is the first stage of the compute
+reset synchronizer, and the earliest register of the domain is a data
+register of activation ingress 2 at 463.7 ps.
 
 The port budgets of section 4 count from the mean arrival, so the
 partition that drives the activation and weight streams and takes the
 results (the SRAM partition) must clock the registers at its end of
 these ports at the cluster's mean arrival: ``clk`` at the cluster pin
-plus about 496.5 ps at SS and 363.4 ps at FF (SC4). Each picosecond by
+plus about 509.6 ps at SS and 369.6 ps at FF (SC6). Each picosecond by
 which that partition's registers are clocked later is taken from the
 setup budget of the cluster's inputs that it drives (``s_act*`` and
 ``s_wgt*`` data, tvalid and tlast, ``m_res_tready``) and from the hold
@@ -273,7 +272,7 @@ link's shortest delay, or add delay on the link.
 Each tile has 7 chains and the cluster's own logic has 10 chains on
 ``clk`` and one on ``ring_clk``, 123 chains in all, each of at most
 1,000 flip-flops. The longest holds 927 (scan shift check of run
-MS1). Chains invert, since the scan flip-flop has only an
+MS4). Chains invert, since the scan flip-flop has only an
 inverted output. The bits of ``scan_in`` and ``scan_out`` map to the
 chains as the table shows (interface, section 6).
 
@@ -327,7 +326,7 @@ pitch of 10.8 um, with VSS centred at 2.7 + 10.8k um and VDD at
 to west. Sign-off feeds the mesh at bump sites on a 50 um grid for each
 rail, the two rails offset by half a pitch, each site modelled as
 sources on every strap of its rail under a 16 um pad, as the table
-shows. The drop figures of section 8.2 hold only when the chip feeds the
+shows with the average currents of run SC6. The drop figures of section 8.2 hold only when the chip feeds the
 straps at these sites.
 
 =====  ==============================  ======  ==============================
@@ -339,8 +338,8 @@ VSS    x = 50 + 50i, y = 50 + 50j,     56      3.6 mA
        i from 0 to 6, j from 0 to 7
 =====  ==============================  ======  ==============================
 
-The currents share the cluster's 140.68 mW at the bench workload at TT
-(0.70 V, 201.0 mA a rail) evenly among the sites (SC4). The peak
+The currents share the cluster's 140.66 mW at the bench workload at TT
+(0.70 V, 200.9 mA a rail) evenly among the sites (SC6). The peak
 current of a site was not analysed.
 
 8.2 Static drop
@@ -352,8 +351,8 @@ pins and to the cluster's own rails. The whole 3% is thus counted from
 the supply points, and none of it is left to the chip. The chip must
 hold every supply point at the supply voltage, and any drop in its
 package, bumps or grid is its own. The current figures use 1.17% (VDD,
-8.18 mV at 0.70 V) and 1.33% (VSS, 9.32 mV) of the cluster's share
-(SC4) and 0.185% of the tile's (ST7). The rest of the two shares is not
+8.18 mV at 0.70 V) and 1.29% (VSS, 9.06 mV) of the cluster's share
+(SC6) and 0.185% of the tile's (ST10). The rest of the two shares is not
 allotted to the chip.
 
 9 Routing above and around the cluster
@@ -376,28 +375,28 @@ been derived.
 ====================
 
 ``make handoff`` builds the views below from the final databases of both
-levels into ``build/handoff/`` (run MS1's build, commit ``cda98de`` for
-the view writers). Each Liberty view is written for one corner in a
+levels into ``build/handoff/`` (run H2 on MS4's build, commit
+``262a7d5``, 54 minutes on four threads). Each Liberty view is written for one corner in a
 session of its own, from the routed database and its extracted
 parasitics, in function mode with ``scan_en`` left free and with no
 driving cell on any input.
 
-=====================================  ============================================
-File                                   Contents
-=====================================  ============================================
-``mxu_cluster.lef``                    abstract, pins and obstructions
-``mxu_cluster_ss.lib``, ``_tt``,       timing views at SS, TT (0.70 V, 25 C) and
-``_ff``                                FF, the tiles timed by their own views
-``mxu_cluster_ss_early.sdc``, ``_tt``, each view's early derate, one line, to
-``_ff``                                source after the chip's own derates
-``mxu_cluster.MODE.CORNER.sdc``        hand-off constraints, func and shift at SS
-                                       and FF, plain numbers (section 4.2)
-``mxu_cluster_ss.spef``, ``_ff``       extracted parasitics; ASAP7 has one rule
-                                       set, so both files are the same extraction
-``6_final.v``, ``6_final.gds``         final netlist without fill and tap cells,
-                                       stream with the tiles' own
-``mxu_tile.*``                         the same set for the tile
-=====================================  ============================================
+========================================  ============================================
+File                                      Contents
+========================================  ============================================
+``mxu_cluster.lef``                       abstract, pins and obstructions
+``mxu_cluster_ss.lib``, ``_tt``,          timing views at SS, TT (0.70 V, 25 C) and
+``_ff``                                   FF, the tiles timed by their own views
+``mxu_cluster_ss_early.sdc``, ``_tt``,    each view's early derate, one line, to
+``_ff``                                   source after the chip's own derates
+``mxu_cluster.MODE.CORNER.sdc``           hand-off constraints, func and shift at SS
+                                          and FF, plain numbers (section 4.2)
+``mxu_cluster_ss.spef``, ``_ff``          extracted parasitics; ASAP7 has one rule
+                                          set, so both files are the same extraction
+``6_final.v``, ``6_final.gds``            final netlist without fill and tap cells,
+                                          stream with the tiles' own
+``mxu_tile.*``                            the same set for the tile
+========================================  ============================================
 
 The Liberty views list ``VDD`` and ``VSS`` as input pins without timing,
 not as supply pins, as the timing model writer leaves them. Four things
@@ -442,40 +441,54 @@ the views do not rely on them.
 The hand-off check times the cluster's ports with the tiles' views and
 their early derates, and again flat with the tiles' netlist and
 parasitics, from the same written SDC
-(``build/own_checks/handoff/views_against_flat.txt``). Only the scan
-ports of the chains through the tiles differ, since no other port
-reaches a tile without a register between. On MS1's databases, with the
-writers of this revision (run H1, SS and FF written and compared by
-hand in a scratch folder), the views differ from flat timing by at most
-6.5 ps at SS (the early side of ``scan_out[14]``, where the view now
-reads earlier than flat) and 3.2 ps at FF, against the check's
-tolerance of 8 ps; with MS1's own views the gaps were 8.5 ps at
+(``build/own_checks/handoff/views_against_flat.txt``), and holds every
+port to 8 ps. Only the scan ports of the chains through the tiles differ,
+since no other port reaches a tile without a register between. The table
+gives, for those ports in run H2, the worst slack or arrival of each
+side and the largest difference at any one port (flat minus views). A
+negative difference in a setup row is the view's optimism.
+
+======  =====================  =======  ==========  =========  =========  ================
+Corner  Ports                  Figure   Views (ps)  Flat (ps)  Diff (ps)  Largest at
+======  =====================  =======  ==========  =========  =========  ================
+SS      ``scan_in``, tiles     setup    172.8       169.4      -3.4       ``scan_in[11]``
+SS      ``scan_in``, tiles     hold     85.5        85.9       -2.7       ``scan_in[104]``
+SS      ``scan_out``, tiles    setup    256.4       255.3      -1.0       ``scan_out[20]``
+SS      ``scan_out``, tiles    hold     94.7        96.0       +6.5       ``scan_out[14]``
+SS      ``scan_out``, tiles    early    577.9       579.2      +6.5       ``scan_out[14]``
+SS      ``scan_out``, tiles    late     965.0       966.0      +1.0       ``scan_out[20]``
+FF      ``scan_in``, tiles     setup    370.0       368.3      -2.2       ``scan_in[3]``
+FF      ``scan_in``, tiles     hold     21.0        21.6       +1.1       ``scan_in[45]``
+FF      ``scan_out``, tiles    setup    406.4       405.2      -1.9       ``scan_out[14]``
+FF      ``scan_out``, tiles    hold     47.5        48.0       +3.2       ``scan_out[14]``
+FF      ``scan_out``, tiles    early    399.8       400.3      +3.2       ``scan_out[14]``
+FF      ``scan_out``, tiles    late     665.9       667.1      +1.9       ``scan_out[14]``
+======  =====================  =======  ==========  =========  =========  ================
+
+The largest difference is 6.5 ps, on the safe side for hold, and the
+views are at most 3.4 ps optimistic for setup. Every other port agrees
+to 0.05 ps. With the view writers of MS1 the gaps had been 8.5 ps at
 ``scan_in`` (hold at SS) and 11.2 ps at ``scan_out`` (the early side at
 SS). The abstracts and netlists of both levels load into a fresh
 OpenROAD session with the kit's technology LEF, and their pins agree
-(same check). The cluster's own views are written by the same method
-and carry their own early derate; no flat comparison checks them, since
-the chip's timing is not run here.
+(same check, run H2). The cluster's own views are written by the same
+method and carry their own early derate. No flat comparison checks
+them, since the chip's timing is not run here.
 
 11 What is not signed off
 =========================
 
-Both levels pass sign-off (SC6, ST10). The items below are open, each
-with its run; they stand in ``signoff/pending`` as the project's own
-rows.
+Both levels pass sign-off (SC6, ST10), flat timing passes at SS and FF
+in both modes (F5), and the views agree with flat timing within their
+tolerance (H2). The items below were not analysed or are thin, and the
+table gives each with its run.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Flat timing on MS4's sign-off netlists      passes at SS and FF in both modes (F5):
-and parasitics                              setup +3.7 ps at SS, hold +1.4 ps at FF,
-                                            insertion 550.1 ps, skew 86.4 ps at SS;
-                                            kept here as a row of its own, since the
-                                            hold margin is thin
-Views against flat timing                   8.5 ps at ``scan_in``, 11.2 ps at
-                                            ``scan_out`` against 8 ps on MS1's views;
-                                            6.5 ps with the new writers (H1, by
-                                            hand), not yet built by make handoff;
-                                            MS4's views not built
+Hold margin at FF                           +2.2 ps at sign-off (SC6), +1.4 ps flat
+                                            (F5), from a tile's accumulator output to
+                                            the result drain's head bank
 Abutment, chip-level spacing and bumps      not analysed
+Peak current of a supply site               not analysed
 ==========================================  ==========================================

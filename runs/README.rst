@@ -89,4 +89,5 @@ ST10     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        
 C14      mxu_cluster  routed, finish  +8.7      0.0        +2.2      0          0      387 x 421 um  ``cluster_signoff_ms4.rst``
 SC6      mxu_cluster  sign-off PASS   +8.7      0.0        +2.2      n/a        0      387 x 421 um  ``cluster_signoff_ms4.rst``
 F5       both, flat   sign-off views  +3.7      0.0        +1.4      n/a        n/a    n/a           ``cluster_signoff_ms4.rst``
+H2       both, views  hand-off check  n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_signoff_ms4.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -2,9 +2,9 @@
 .. cluster_signoff_ms4.rst : gate balance at the cluster's tree, run MS4
 .. ---------------------------------------------------------------
 
-==================================================
+====================================================
 Gate balance at the cluster's tree, make signoff MS4
-==================================================
+====================================================
 
 1. The change
 =============
@@ -237,15 +237,9 @@ Against the requirements: insertion 550.1 ps against 595 ps, skew
 5. What stays open
 ==================
 
-- ``make handoff`` has not completed on MS4's databases: started at
-  04:32 on commit ``58fac82`` in MS4's build (eight threads, beside the
-  CI run), it wrote the tile's three hand-off views (each 2,810 setup
-  and hold tables over seven slews) and the cluster's abstract, took
-  930 s for the cluster's SS view, and was stopped at 05:00 with the FF
-  and TT views, the stand-alone SDCs and the views' check not run, since
-  the session was ending. The hand-off views, their check against flat
-  timing and the integration tables are therefore still MS1's. The
-  release is not cut.
+- ``make handoff`` had not completed on MS4's databases at the end of
+  the session (stopped at 05:00 after the cluster's SS view). Run H2
+  (section 6) completed it.
 - MS4 is not one uninterrupted ``make signoff``: its cluster detailed
   route and its ECO's check and shift passes each stopped the flow once,
   and the flow was changed and resumed in the same build folder
@@ -260,3 +254,39 @@ Against the requirements: insertion 550.1 ps against 595 ps, skew
 - The cluster's hold at FF is +2.2 ps (sign-off) and +1.4 ps (flat),
   thinner than the 5 ps margin the function pass aimed at on its
   estimate.
+
+6. Hand-off run H2
+==================
+
+``make handoff NUM_THREADS=4`` on MS4's build (commit ``262a7d5``, with
+the SDC heads naming MS4) ran from 05:21 to 06:15 UTC on 24 December and
+passed every step:
+
+- The tile's hand-off views at SS, FF and TT, each with 2,810 setup and
+  hold tables over seven input slews. The cluster's abstract took 12 s,
+  its SS, FF and TT views 766 s, 863 s and 913 s (1.6 GB each).
+- Stand-alone SDCs: each of the eight (two levels, two modes, SS and
+  FF) times like the project's constraints to 0.001 ps over 1,676 tile
+  and 5,198 cluster port slacks.
+- The integration guide's port tables (``doc/integration_figures.rst``,
+  generated).
+- ``check-handoff``: both abstracts and netlists load in a fresh
+  session and their pins agree (2,601 cluster and 839 tile ports), and
+  the six Liberty views list every pin. The cluster timed with the
+  tiles' views against flat timing differs by at most 6.5 ps
+  (``scan_out[14]``, the early side at SS, where the view reads
+  earlier), against a tolerance of 8 ps. ``check-handoff-bad`` rejects
+  the abstract without ``m_res_tvalid``.
+
+The lines of ``views_against_flat.txt`` that differ (Diff is flat minus
+views):
+
+::
+
+  Corner Ports                  Figure  Count   Views (ps)    Flat (ps)   Diff (ps)  Largest at
+  SS     scan_in tile chains    setup     112        172.8        169.4        -3.4  scan_in[11]
+  SS     scan_in tile chains    hold      112         85.5         85.9        -2.7  scan_in[104]
+  SS     scan_out tile chains   early     112        577.9        579.2        +6.5  scan_out[14]
+  SS     scan_out tile chains   hold      112         94.7         96.0        +6.5  scan_out[14]
+  FF     scan_out tile chains   early     112        399.8        400.3        +3.2  scan_out[14]
+  FF     scan_in tile chains    setup     112        370.0        368.3        -2.2  scan_in[3]
