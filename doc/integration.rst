@@ -17,11 +17,11 @@ as a macro, feeds its AXI4-Stream ports from a neighbouring partition,
 chains the register rings of all its clusters, and supplies power on M9
 only. Everything below applies to each copy alike.
 
-The cluster and its tile are signed off (run MS4: sign-off runs SC6
-and ST10, commits ``71c7502`` to ``57be6de``, record
-``runs/cluster_signoff_ms4.rst``), and the views of sections 4.3 and 10
-come from ``make handoff`` on MS4's databases (run H2). Section 11 lists
-what stays open. Figures name the run that gave them, and every other
+The cluster and its tile are signed off in release 1.0 (commit
+``e7b0016``, run MS5: sign-off runs SC7 and ST11, record
+``runs/release_ms5.rst``), and the views of sections 4.3 and 10 come
+from ``make handoff`` on MS5's databases (run H3). Section 11 lists what
+was not analysed. Figures name the run that gave them, and every other
 figure is fixed by the specification, the interface document or the
 frozen floorplan. Times are at SS (0.63 V, 100 C) for setup and
 at FF (0.77 V, 0 C) for hold, with the 5% early and late derates and
@@ -85,15 +85,15 @@ flip-flops hang on taps delayed to the tiles' mean arrival
 =================================================  ===========  ===========  =========
 Figure                                             SS (ps)      FF (ps)      Run
 =================================================  ===========  ===========  =========
-``clk``, mean arrival at the port registers        509.6        369.6        SC6
-``clk``, latest flip-flop of the domain, tiles in  550.1        410.5        F5
-``clk``, skew across the domain, tiles in          86.4         76.9         F5
-``ring_clk``, mean arrival at the port registers   71.6         46.6         SC6
+``clk``, mean arrival at the port registers        509.6        369.6        SC7
+``clk``, latest flip-flop of the domain, tiles in  550.1        410.5        F6
+``clk``, skew across the domain, tiles in          86.4         76.9         F6
+``ring_clk``, mean arrival at the port registers   71.6         46.6         SC7
 =================================================  ===========  ===========  =========
 
 The mean arrivals are those of the sign-off command's port-skew check.
 The latest flip-flop and the skew are read without derates, as the
-specification (section 9) reads its limits of 595 ps and 100 ps, and F5
+specification (section 9) reads its limits of 595 ps and 100 ps, and F6
 meets both. The latest flip-flop at SS is the first stage of the compute
 reset synchronizer, and the earliest register of the domain is a data
 register of activation ingress 2 at 463.7 ps.
@@ -102,7 +102,7 @@ The port budgets of section 4 count from the mean arrival, so the
 partition that drives the activation and weight streams and takes the
 results (the SRAM partition) must clock the registers at its end of
 these ports at the cluster's mean arrival: ``clk`` at the cluster pin
-plus about 509.6 ps at SS and 369.6 ps at FF (SC6). Each picosecond by
+plus about 509.6 ps at SS and 369.6 ps at FF (SC7). Each picosecond by
 which that partition's registers are clocked later is taken from the
 setup budget of the cluster's inputs that it drives (``s_act*`` and
 ``s_wgt*`` data, tvalid and tlast, ``m_res_tready``) and from the hold
@@ -233,16 +233,17 @@ section 5.2), so the host polls ``STATUS`` until it clears.
 ---------------
 
 The register rings of the clusters are chained into one ring. The host
-drives ``ring_in`` of the first cluster, the ``ring_out`` of each cluster drives ``ring_in``
-of the next, and the last ``ring_out`` returns to the host. A request
-carries a hop count in its header: a cluster executes a request that
-arrives with count 0 and answers in its place, forwards a request with
-a higher count with the count less one, and forwards every response
-unchanged (interface, section 5.1). A request for cluster n, counted
-from 0 at the first, carries count n, so the six-bit count reaches 64
-clusters. Every byte leaves a cluster exactly seven ``ring_clk`` cycles
-after it arrived, so a frame crosses 32 clusters in 224 cycles
-(1.12 us), and frames keep their spacing along the chain.
+drives ``ring_in`` of the first cluster, the ``ring_out`` of each
+cluster drives ``ring_in`` of the next, and the last ``ring_out``
+returns to the host. A request carries a hop count in its header: a
+cluster executes a request that arrives with count 0 and answers in its
+place, forwards a request with a higher count with the count less one,
+and forwards every response unchanged (interface, section 5.1). A
+request for cluster n, counted from 0 at the first, carries count n, so
+the six-bit count reaches 64 clusters. Every byte leaves a cluster
+exactly seven ``ring_clk`` cycles after it arrived, so a frame crosses
+32 clusters in 224 cycles (1.12 us), and frames keep their spacing along
+the chain.
 
 6.2 Timing between clusters
 ---------------------------
@@ -272,7 +273,7 @@ link's shortest delay, or add delay on the link.
 Each tile has 7 chains and the cluster's own logic has 10 chains on
 ``clk`` and one on ``ring_clk``, 123 chains in all, each of at most
 1,000 flip-flops. The longest holds 927 (scan shift check of run
-MS4). Chains invert, since the scan flip-flop has only an
+MS5). Chains invert, since the scan flip-flop has only an
 inverted output. The bits of ``scan_in`` and ``scan_out`` map to the
 chains as the table shows (interface, section 6).
 
@@ -321,13 +322,13 @@ shift.
 
 The cluster is fed only on M9. Its supply pins are its M9 straps, 36 for
 each rail, 1.6 um wide and 420.678 um long, running north to south at a
-pitch of 10.8 um, with VSS centred at 2.7 + 10.8k um and VDD at
-5.3 + 10.8k um from the west edge. M8 below carries the same mesh east
-to west. Sign-off feeds the mesh at bump sites on a 50 um grid for each
+pitch of 10.8 um, with VSS centred at 2.7 + 10.8k um and VDD at 5.3 +
+10.8k um from the west edge. M8 below carries the same mesh east to
+west. Sign-off feeds the mesh at bump sites on a 50 um grid for each
 rail, the two rails offset by half a pitch, each site modelled as
-sources on every strap of its rail under a 16 um pad, as the table
-shows with the average currents of run SC6. The drop figures of section 8.2 hold only when the chip feeds the
-straps at these sites.
+sources on every strap of its rail under a 16 um pad, as the table shows
+with the average currents of run SC7. The drop figures of section 8.2
+hold only when the chip feeds the straps at these sites.
 
 =====  ==============================  ======  ==============================
 Rail   Sites (um)                      Sites   Average current per site
@@ -339,7 +340,7 @@ VSS    x = 50 + 50i, y = 50 + 50j,     56      3.6 mA
 =====  ==============================  ======  ==============================
 
 The currents share the cluster's 140.66 mW at the bench workload at TT
-(0.70 V, 200.9 mA a rail) evenly among the sites (SC6). The peak
+(0.70 V, 200.9 mA a rail) evenly among the sites (SC7). The peak
 current of a site was not analysed.
 
 8.2 Static drop
@@ -352,7 +353,7 @@ the supply points, and none of it is left to the chip. The chip must
 hold every supply point at the supply voltage, and any drop in its
 package, bumps or grid is its own. The current figures use 1.17% (VDD,
 8.18 mV at 0.70 V) and 1.29% (VSS, 9.06 mV) of the cluster's share
-(SC6) and 0.185% of the tile's (ST10). The rest of the two shares is not
+(SC7) and 0.185% of the tile's (ST11). The rest of the two shares is not
 allotted to the chip.
 
 9 Routing above and around the cluster
@@ -375,11 +376,11 @@ been derived.
 ====================
 
 ``make handoff`` builds the views below from the final databases of both
-levels into ``build/handoff/`` (run H2 on MS4's build, commit
-``262a7d5``, 54 minutes on four threads). Each Liberty view is written for one corner in a
-session of its own, from the routed database and its extracted
-parasitics, in function mode with ``scan_en`` left free and with no
-driving cell on any input.
+levels into ``build/handoff/`` (run H3 on MS5's build, commit
+``e7b0016``, 48 minutes on four threads). Each Liberty view is written
+for one corner in a session of its own, from the routed database and its
+extracted parasitics, in function mode with ``scan_en`` left free and
+with no driving cell on any input.
 
 ========================================  ============================================
 File                                      Contents
@@ -444,7 +445,7 @@ parasitics, from the same written SDC
 (``build/own_checks/handoff/views_against_flat.txt``), and holds every
 port to 8 ps. Only the scan ports of the chains through the tiles differ,
 since no other port reaches a tile without a register between. The table
-gives, for those ports in run H2, the worst slack or arrival of each
+gives, for those ports in run H3, the worst slack or arrival of each
 side and the largest difference at any one port (flat minus views). A
 negative difference in a setup row is the view's optimism.
 
@@ -471,23 +472,23 @@ to 0.05 ps. With the view writers of MS1 the gaps had been 8.5 ps at
 ``scan_in`` (hold at SS) and 11.2 ps at ``scan_out`` (the early side at
 SS). The abstracts and netlists of both levels load into a fresh
 OpenROAD session with the kit's technology LEF, and their pins agree
-(same check, run H2). The cluster's own views are written by the same
+(same check, run H3). The cluster's own views are written by the same
 method and carry their own early derate. No flat comparison checks
 them, since the chip's timing is not run here.
 
 11 What is not signed off
 =========================
 
-Both levels pass sign-off (SC6, ST10), flat timing passes at SS and FF
-in both modes (F5), and the views agree with flat timing within their
-tolerance (H2). The items below were not analysed or are thin, and the
+Both levels pass sign-off (SC7, ST11), flat timing passes at SS and FF
+in both modes (F6), and the views agree with flat timing within their
+tolerance (H3). The items below were not analysed or are thin, and the
 table gives each with its run.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Hold margin at FF                           +2.2 ps at sign-off (SC6), +1.4 ps flat
-                                            (F5), from a tile's accumulator output to
+Hold margin at FF                           +2.2 ps at sign-off (SC7), +1.4 ps flat
+                                            (F6), from a tile's accumulator output to
                                             the result drain's head bank
 Abutment, chip-level spacing and bumps      not analysed
 Peak current of a supply site               not analysed

@@ -90,4 +90,12 @@ C14      mxu_cluster  routed, finish  +8.7      0.0        +2.2      0          
 SC6      mxu_cluster  sign-off PASS   +8.7      0.0        +2.2      n/a        0      387 x 421 um  ``cluster_signoff_ms4.rst``
 F5       both, flat   sign-off views  +3.7      0.0        +1.4      n/a        n/a    n/a           ``cluster_signoff_ms4.rst``
 H2       both, views  hand-off check  n/a       n/a        n/a       n/a        n/a    n/a           ``cluster_signoff_ms4.rst``
+MS5      both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms5.rst``
+ST11     mxu_tile     sign-off PASS   +1.3      0.0        +4.7      n/a        0      4,770         ``release_ms5.rst``
+C15      mxu_cluster  routed, finish  +8.7      0.0        +2.2      0          0      387 x 421 um  ``release_ms5.rst``
+SC7      mxu_cluster  sign-off PASS   +8.7      0.0        +2.2      n/a        0      387 x 421 um  ``release_ms5.rst``
+F6       both, flat   sign-off views  +3.7      0.0        +1.4      n/a        n/a    n/a           ``release_ms5.rst``
+H3       both, views  hand-off check  n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms5.rst``
+ST12     mxu_tile     release PASS    +1.3      0.0        +4.7      n/a        0      4,770         ``release_ms5.rst``
+SC8      mxu_cluster  release PASS    +8.7      0.0        +2.2      n/a        0      387 x 421 um  ``release_ms5.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================
