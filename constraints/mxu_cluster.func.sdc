@@ -131,9 +131,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The configuration and status images cross as held data behind a
 # four-phase handshake, whose request and acknowledge pass two-flop
-# synchronizers. Each crossing is bounded to one compute cycle, so that
-# held data has settled before the synchronized handshake that qualifies
-# it can be seen on the far side.
+# synchronizers. A held image is loaded only on a new request and never in
+# reset, and an acknowledge falls only after its request has fallen, so
+# the image is stable whenever the far side can see the acknowledge. Each
+# crossing is bounded to one compute cycle, so that held data has settled
+# before the synchronized handshake that qualifies it can be seen.
 
 # Ring-side images and handshakes into the compute domain
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

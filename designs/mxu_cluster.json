@@ -64,7 +64,8 @@
       "+test=config_race",
       "+test=workload",
       "+test=reset_step",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",

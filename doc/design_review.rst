@@ -328,6 +328,45 @@ which flushes every chain.
        own reset stage has cleared, so the handshake outputs rise no earlier
        than F + 5 for a pulse of any length.
      - ``test=reset_step`` (3-cycle pulses at every cycle of a step)
+   * - DR-44
+     - Serious
+     - After a ring reset alone, the ring domain numbered starts from 1
+       again while the status image kept the compute domain's last job
+       number, so a new start read as done at once (``STATUS``
+       0x01010002 while it ran), and a compute reset then left
+       ``JOB_ABORTED`` at 0 for the abandoned job.
+     - The status image carries the number of the last start taken, and
+       the ring domain resumes ``JOB_WRITTEN``, its handed number and
+       ``JOB_DONE`` from the second image after its reset, refusing
+       ``START`` until then. Job numbers skip the value ``JOB_DONE``
+       holds, which also covers the wrap from 255 to 1.
+     - ``test=status`` (sections ``ring_after_job``,
+       ``ring_while_running``, ``pending_lost``), ``test=ring_reset``,
+       ``test=test_mode``, the wrap case of ``check-status``
+   * - DR-45
+     - Serious
+     - A compute reset after a job had ended cleared ``CONFIG_ERROR`` and
+       the tlast errors while ``JOB_DONE`` was kept, so a refused start
+       read as one that had delivered its results.
+     - The ring domain keeps the errors of the last job taken. An image
+       from a compute domain that has taken no start since its reset
+       leaves them, and ``COMPUTE_RESET`` masks them no longer.
+     - ``test=status`` (sections ``refusal_kept``, ``tlast_kept``, 3- and
+       13-cycle pulses)
+   * - DR-46
+     - Serious
+     - The sequencer copied its status image on every edge of a compute
+       reset, since the reset cleared the acknowledge while the ring
+       domain could still take the image, and ``COMPUTE_RESET`` could
+       clear with no image copied after the reset taken. A sweep of 1,800
+       three-cycle resets found 115 takes within one clk period of a
+       change of the held image and 104 early clears.
+     - No copy in reset. Each acknowledge has no reset of its own and
+       falls only after its request has fallen, in either reset too, and
+       the flag clears only at the take of an image copied after the
+       reset.
+     - ``check-status`` (no take within 943 ps of a change, no early
+       clear) and ``check-status-bad``
 
 
 5 Review of the changed floorplan and clock plan
@@ -463,3 +502,87 @@ answers are below. Rows marked open stay on the list of closure work.
        carry them too; run SC1 failed V6 spacing only, which the 0.078 um
        cut pitch removes.
      - Sign-off ``drc`` of run SC1 (V6.M7.AUX.2 not failed)
+
+7 Review of the changed status path
+===================================
+
+The status path as changed for DR-44 to DR-46 (specification, section
+6.1, and interface, sections 5 and 7) was reviewed in a fresh pass that
+had only the requirements and those sections, and worked every order of
+the two resets and of starts through them. It found no deadlock. Its
+findings and the changes made to the documents are below. The RTL
+already behaved as the changed text says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-47
+     - Serious
+     - The text did not say that the handshake synchronizers have no
+       reset. Read with synchronizers cleared in reset, a compute domain
+       leaving a short reset sees the acknowledge low and takes the
+       image of a start that it had already taken, and a status image is
+       reloaded while the ring domain still sees the old acknowledge.
+     - Section 6.1 states that the synchronizers have no reset, that an
+       acknowledge is low after any cycle with the synchronized request
+       low, that an image is served only while the acknowledge is low,
+       and that a taker takes only while its own request is high.
+     - ``check-status`` for the status image; no test resets the compute
+       domain between a take of the configuration image and the fall of
+       its acknowledge
+   * - DR-48
+     - Serious
+     - The text did not say which domain holds the compute-reset flag.
+       Held only for the length of the reset, a three-cycle pulse is
+       shorter than one ``ring_clk`` cycle and can be missed, losing a
+       handed start with no ``JOB_ABORTED``.
+     - Section 6.1 states that the compute domain holds the flag from its
+       reset until it sees the request fall after an acknowledge raised
+       out of reset, and that ``JOB_ABORTED`` is set in every cycle the
+       synchronized flag is seen with the handed start not done.
+     - ``check-status`` (2,056 flag falls, each after a take of an image
+       copied after the reset)
+   * - DR-49
+     - Moderate
+     - After a compute reset and then a ring reset, both numbers resume
+       at 0, which the host rule read as a lost start, so a completed job
+       would be run again. ``JOB_ABORTED`` was also said to stay set until
+       the next ``START``, although a ring reset clears it.
+     - Interface 5.2 and 7.2: ``JOB_ABORTED`` clears at a ring reset too,
+       and both numbers at 0 after a ring reset mean that the outcome of
+       the last start is not known, so the host checks the results it
+       holds first.
+     - ``test=status`` (section ``compute_before_resume``)
+   * - DR-50
+     - Moderate
+     - A start still pending at a ring reset is lost, and the resumed
+       numbers can match, so a host waiting for ``JOB_DONE`` =
+       ``JOB_WRITTEN`` took it for ended.
+     - Interface 5.2: the host reads its start's number from
+       ``JOB_WRITTEN`` and waits until ``JOB_DONE`` equals that number,
+       until ``JOB_ABORTED`` is set, or until ``JOB_WRITTEN`` no longer
+       shows it, and reads the numbers only once ``COMPUTE_RESET`` is
+       clear.
+     - ``test=status`` (section ``pending_lost``)
+   * - DR-51
+     - Minor
+     - A compute reset shortly before the resume can leave the resumed
+       numbers those of the running job, with ``JOB_ABORTED`` set, where
+       the table of section 7.2 said both read 0.
+     - The table gives both outcomes.
+     - Interface 7.2 (text only)
+   * - DR-52
+     - Minor
+     - Whether an image with ``JOB_DONE`` 0 clears ``JOB_DONE``, and
+       whether ``JOB_ABORTED`` can be set before the resume, were not
+       stated.
+     - Section 6.1: an image with ``JOB_DONE`` 0 leaves it, the handed
+       number is 0 until the resume, so ``JOB_ABORTED`` is not set before
+       it, and the resume takes the numbers whatever their values.
+     - Specification text only

@@ -195,8 +195,9 @@ sixteen tiles deasserts at F + 4, and the logic works from F + 5
 (interface, section 7.1). The running job is abandoned and
 ``STATUS.JOB_ABORTED`` is set, while the ring domain keeps working. A
 ring reset stops the node from the edge after its synchronizer output
-asserts, drops the configuration, the job counters and a pending start,
-and leaves the compute domain running (interface, section 7.2).
+asserts, drops the configuration and a pending start, and leaves the
+compute domain running. The node then takes the job numbers back from
+the compute domain before it accepts a start (interface, section 7.2).
 
 The chip may reset one cluster while the others run, and may reset
 either domain of a cluster without the other. Because each pin is
@@ -219,12 +220,14 @@ At power-up the chip takes the steps below in order.
    first write to ``START``, since a start is refused (code 1) while it
    is set.
 
-Either order of release is safe, because each end of the configuration
-handshake returns to idle on its own reset and serves a request that is
-high when the other end leaves reset (specification, section 6.1).
-``COMPUTE_RESET`` stays set after the compute reset ends until the first
-status image taken after it has reached the ring domain (interface,
-section 5.2), so the host polls ``STATUS`` until it clears.
+Either order of release is safe, because each request returns low in
+its own domain's reset, each acknowledge follows its request down in
+reset too, and a request that is high when the other end leaves reset is
+served then (specification, section 6.1). ``COMPUTE_RESET`` stays set
+after the compute reset ends until a status image copied after it has
+reached the ring domain, and after a ring reset until the ring domain has
+resumed the job numbers (interface, sections 5.2 and 7.2), so the host
+polls ``STATUS`` until it clears.
 
 6 Register ring
 ===============

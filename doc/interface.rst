@@ -89,7 +89,11 @@ No tready is high unless the running job still expects beats on that
 port. Beats offered before a job is accepted, after a refused start, or
 beyond a job's count wait, since tready stays low. An activation port
 accepts a beat only when a plane-file entry is free for it, and a weight
-port only when its ingress buffer (four beats) has room. The upstream
+port only when its ingress buffer (four beats) has room. A weight port
+takes at most six beats ahead of the step that uses the first of them,
+four in its buffer and one pair in the tile shadows. A source withdraws
+tvalid only in its own reset, so the upstream offers beats only for a
+configuration that section 2.1 accepts. The upstream
 must offer the beats of a job in order and may pause at any point. Each
 stream must be offered independently of the others: holding one stream
 back until another has been accepted can deadlock a streamed job.
@@ -244,9 +248,10 @@ The response code in a response header is given below.
 Code    Meaning
 ======  ==============================================================
 0       done
-1       refused: a write to ``START`` while the compute domain is in reset
-        or a start is still pending
-2       no writable register at this address; a write does nothing
+1       refused: a write to ``START`` while ``STATUS.COMPUTE_RESET`` or
+        ``STATUS.START_PENDING`` is set
+2       no register at this address, or none writable for a write; a write
+        does nothing and a read returns 0
 ======  ==============================================================
 
 Every byte leaves a node exactly seven ``ring_clk`` cycles after it
@@ -276,33 +281,47 @@ Addr     Name          Access  Reset        Fields
 
 Unused bits of every register read as 0. A write to ``START`` is refused
 while ``STATUS.COMPUTE_RESET`` or ``STATUS.START_PENDING`` is set.
-Otherwise it increments ``JOB_WRITTEN`` (from 255 to 1, never to 0),
-sets ``START_PENDING`` and clears ``JOB_ABORTED``. The compute domain asks
-for the configuration image only while it is idle. When the ring domain
-hands it an image with the start, it clears ``START_PENDING``, and the
-job takes the ``CONFIG`` of that image. The compute domain runs or
+Otherwise it gives the start the next job number in ``JOB_WRITTEN``, sets
+``START_PENDING`` and clears ``JOB_ABORTED``. Job numbers run from 1 to
+255 and then from 1 again, and skip the number that ``JOB_DONE`` holds, so
+that a new start never reads as ended. The compute domain asks for the
+configuration image only while it is idle. When the ring domain hands it
+an image with the start, it clears ``START_PENDING``, and the job takes
+the ``CONFIG`` of that image. While the compute domain is idle and out of
+reset, ``START_PENDING`` clears within 8 ``ring_clk`` cycles of the
+START's execution at the rated clocks. The compute domain runs or
 refuses every start it takes exactly once.
 
 ``JOB_DONE`` is the number of the last job that the compute domain has
-completed or refused, as its status image reports it; it is kept in the
+completed or refused, as its status image reports it. It is kept in the
 ring domain and is not cleared by a compute reset. ``JOB_ABORTED`` is set
-when the compute domain enters reset while a handed start is not yet
-done, whether the job was running or not yet taken. A host therefore
-waits after a start until ``JOB_DONE`` equals ``JOB_WRITTEN`` (the job
-ended; ``CONFIG_ERROR`` and the tlast errors describe it) or until
-``JOB_ABORTED`` is set (the job did not complete and may be started
-again). A job that ends within about 20 ``ring_clk`` cycles before a
-compute reset can be reported aborted although all its results have
-left, so a host that restarts an aborted job first checks the results it
-has. ``BUSY``, ``CONFIG_ERROR`` and the tlast errors come from the
-status image, which the ring domain refreshes continuously and which is at
-most about 20 ``ring_clk`` cycles old. They read 0 while
-``COMPUTE_RESET`` is set, and a compute reset clears them.
-``JOB_ABORTED`` refers to the start handed over before the reset and
-stays set until the next write to ``START``, even when a start that was
-still pending then runs to ``JOB_DONE``. ``COMPUTE_RESET`` stays set after the compute
-reset ends until the first status image taken after it has arrived, so
-``STATUS`` never shows an image from before the reset as current.
+when the compute domain is in reset while a handed start is not yet
+done, whether the job was running or not yet taken, and stays set until
+the next write to ``START`` or a ring reset. After a start a host reads
+its number from ``JOB_WRITTEN`` and waits until ``JOB_DONE`` equals that
+number (the job ended), until ``JOB_ABORTED`` is set (the job did not
+complete and may be started again), or until ``JOB_WRITTEN`` no longer
+shows that number (a ring reset lost it, section 7.2). The numbers are
+read once ``COMPUTE_RESET`` is clear. With a second start pending at the reset, ``JOB_ABORTED`` refers
+to the earlier start only, and the pending start is taken after the reset
+and ends with ``JOB_DONE`` = ``JOB_WRITTEN``. A job that ends within about
+20 ``ring_clk`` cycles before a compute reset can be reported aborted
+although all its results have left, so a host that restarts an aborted
+job first checks the results it has.
+
+``BUSY``, ``CONFIG_ERROR`` and the tlast errors come from the status
+image, which the ring domain refreshes continuously and which is at most
+about 20 ``ring_clk`` cycles old. Whenever ``JOB_DONE`` equals
+``JOB_WRITTEN``, ``CONFIG_ERROR`` and the tlast errors describe that job,
+whatever compute reset has come since. While an accepted job runs,
+``CONFIG_ERROR`` is 0 and the tlast errors are those of the running job.
+``BUSY`` reads 0 while ``COMPUTE_RESET`` is set.
+
+``COMPUTE_RESET`` is set while the compute domain is in reset and stays
+set after the reset ends until the ring domain has taken a status image
+copied after it, so ``STATUS`` never shows an image from before the reset
+as current. After a ring reset it is also set until the ring domain has
+resumed the job numbers from the status image (section 7.2).
 
 A write to ``ID``, ``PARAM`` or ``STATUS`` returns code 2 and changes
 nothing; a write response always echoes the data of its request.
@@ -367,13 +386,16 @@ job is abandoned: no further result leaves, ``STATUS.BUSY`` reads 0 and
 After ``rst_n`` rises the logic leaves reset on one edge, and the handshake
 outputs stay low for one more cycle. The compute domain then has no job,
 so every tready stays low until the next start is taken, and beats of the
-abandoned job are never accepted: the upstream must flush them. A start
+abandoned job are never accepted: the ``s_act`` and ``s_wgt`` sources are
+therefore reset after a compute reset, before the next START. A start
 still pending in the ring domain is taken after the reset. A start that
-the ring domain has handed over but the compute domain has not yet taken
-when the reset asserts is lost, and ``JOB_ABORTED`` shows it. After its
-own reset each side of a handshake raises its request only once it has
-seen the synchronized acknowledge low, so an image from before the reset
-is never taken again and no start is ever run twice.
+the ring domain hands over before it sees ``COMPUTE_RESET`` and that the
+compute domain has not taken is lost, and ``JOB_ABORTED`` shows it. After
+its own reset each side of a handshake raises its request only once it
+has seen the synchronized acknowledge low, so an image from before the
+reset is never taken again and no start is ever run twice. An
+acknowledge falls only after its request has fallen, in reset too, so a
+held image never changes while the other side can still take it.
 
 7.2 Ring domain alone
 ---------------------
@@ -382,9 +404,8 @@ The ring synchronizer output asserts at edge Er, two or three
 ``ring_clk`` edges after ``ring_rst_n`` falls. From Er + 1 the node
 executes nothing, ignores ``ring_in`` and holds ``ring_out_valid`` low. A
 request whose frame was complete before Er + 1 has been executed, and its
-response may be cut. ``CONFIG``, ``JOB_WRITTEN``, ``START_PENDING``,
-``JOB_DONE`` and ``JOB_ABORTED`` return to their reset values, so a start
-that was pending is lost. When ``ring_rst_n`` rises, the node works from
+response may be cut. ``CONFIG``, ``START_PENDING`` and ``JOB_ABORTED``
+return to their reset values. When ``ring_rst_n`` rises, the node works from
 the edge after its synchronizer output deasserts. A
 frame cut by the reset is not forwarded further; the next node drops the
 part it saw. After the reset the node takes a byte as a header only when
@@ -392,6 +413,38 @@ part it saw. After the reset the node takes a byte as a header only when
 the middle of a frame for a header. A frame that starts in the first cycle
 after the reset is executed when the cycle before it was idle. The compute domain is not affected: a running job completes, and
 a job taken from the image before the reset keeps its configuration.
+
+After the reset, ``STATUS`` reads ``COMPUTE_RESET`` and a write to
+``START`` is refused until the ring domain has resumed the job numbers
+from the compute domain's status image, within about 40 ``ring_clk``
+cycles of the reset's end while the compute domain is out of reset.
+``JOB_WRITTEN`` then holds the number of the last start that the compute
+domain has taken since its own reset, and ``JOB_DONE`` that of the last
+job it completed or refused, each 0 if none. A host learns the following
+of the start it wrote last.
+
+==========================================  ==============================================
+Start at the ring reset                     ``STATUS`` once the numbers are resumed
+==========================================  ==============================================
+pending (``START_PENDING`` set)             lost; ``JOB_WRITTEN`` does not show its number
+running, or handed and then taken           ``JOB_WRITTEN`` shows its number, and
+                                            ``JOB_DONE`` differs from it until the job
+                                            ends; a compute reset before then sets
+                                            ``JOB_ABORTED``, or, where it comes before
+                                            the numbers are resumed, leaves both at 0
+                                            or sets ``JOB_ABORTED``
+ended                                       ``JOB_DONE`` = ``JOB_WRITTEN`` = its number,
+                                            with its ``CONFIG_ERROR`` and tlast errors;
+                                            both 0 where the compute domain has been
+                                            reset since
+==========================================  ==============================================
+
+A host therefore compares ``JOB_WRITTEN`` with the number of its last
+start after a ring reset. Where ``JOB_WRITTEN`` shows a number other
+than that one and other than 0, the start was lost before it ran and may
+be written again. Where both numbers read 0, the compute domain has been reset since
+the start, and its outcome is not known from ``STATUS``: the host checks
+the results it holds before it writes the start again.
 
 8 Requests that meet on one resource
 =====================================

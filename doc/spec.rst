@@ -301,22 +301,49 @@ image once the synchronized acknowledge is high, then lowers its request,
 and the ring domain lowers the acknowledge in turn. The status image
 crosses the other way by the same four-phase handshake, started by the
 ring domain, so it is refreshed continuously. ``STATUS.COMPUTE_RESET``
-crosses through its own synchronizer. Each end of a handshake returns to
-idle on its own reset, and a request that is high when the other end
-leaves reset is served then. A requester raises its request only while
-it sees the synchronized acknowledge low, so after its own reset it never
-takes an image from before the reset. The held images are data
-registers without reset. The ring domain hands out no configuration image
-while it sees the compute-reset flag, so that a start is never handed to
-a compute domain that is about to drop it.
+crosses through its own synchronizer.
 
-The compute-reset flag is held after the compute reset ends until the
-ring domain has lowered the request of the first status image taken after
-it, so a reset pulse of any length is seen in the ring domain, and the
-ring domain never shows an image from before the reset as current. The
-ring domain keeps ``JOB_WRITTEN``, the number of the start it handed over,
-and ``JOB_DONE`` from the images, and sets ``JOB_ABORTED`` when it sees the
-flag while the handed start is not done.
+The handshake synchronizers have no reset and sample through both
+resets. A request returns low in its own domain's reset, and a requester
+raises it only while it sees the synchronized acknowledge low, so after
+its own reset it never takes an image from before the reset. It takes an
+image only while its own request is high. An acknowledge has no reset of
+its own. It is low in every cycle after one in which the synchronized
+request is low, in either reset too, and it rises only out of reset, on
+a synchronized request seen while the acknowledge is low, when the held
+image is loaded. A held image therefore never changes while the other
+side can see its acknowledge high, whatever the order of the resets, and
+it has settled one compute cycle before that side can see the
+acknowledge rise. The held images are data registers without reset. A
+request that is high when the other end leaves reset is served once the
+acknowledge is low, and the ring domain serves no configuration request
+while it sees the compute-reset flag.
+
+The status image carries ``BUSY``, the errors, and the numbers of the
+last start that the compute domain has taken and of the last job that it
+has completed or refused, both 0 after its reset. The compute domain
+holds the compute-reset flag from the first edge of its reset until it
+sees the request fall after an acknowledge that it raised out of reset.
+That fall is the ring domain's take of an image copied after the reset,
+or a ring reset, after which the ring domain shows ``COMPUTE_RESET``
+until it has resumed (below). A pulse of any length is therefore seen,
+and no image from before the reset is shown as current. The ring domain
+keeps ``JOB_WRITTEN``, the number of the start that it handed over,
+``JOB_DONE`` and the errors. An image whose ``JOB_DONE`` is 0 leaves
+``JOB_DONE`` as it is, and one from a compute domain that has taken no
+start since its reset leaves the errors. The ring domain sets
+``JOB_ABORTED`` in every cycle in which it sees the synchronized flag
+while the handed number differs from ``JOB_DONE``.
+
+After its own reset, the ring domain shows ``COMPUTE_RESET`` and refuses
+``START`` until it has taken ``JOB_WRITTEN``, the handed number and
+``JOB_DONE`` from the second status image after the reset, whatever
+their values, with the errors where that image has a start taken. Its
+handed number is 0 until then, so ``JOB_ABORTED`` is not set before the
+resume. The first may
+have been copied on a request that the ring reset withdrew, before the
+compute domain took a start handed just ahead of the reset. The second is
+copied after that take.
 
 7 Clocks, resets and modes
 ==========================

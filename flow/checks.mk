@@ -45,9 +45,9 @@ endef
 
 .PHONY: check-own check-own-bad
 check-own: check-scan-tile check-scan-cluster check-xreset check-flat check-vt check-gated \
-           check-cluster-floorplan check-handshake
+           check-cluster-floorplan check-handshake check-status
 check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-vt-bad check-gated-bad \
-               check-cluster-floorplan-bad check-handshake-bad
+               check-cluster-floorplan-bad check-handshake-bad check-status-bad
 
 $(OWN_BAD):
 	mkdir -p $@
@@ -229,6 +229,36 @@ check-cluster-floorplan-bad: $(OWN_BAD)/moved_tile.tcl
 	$(OPENROAD) $(OWN_BAD)/moved_tile.tcl > $(OWN_BAD)/moved_tile.log
 	$(call expect_miss,CLUSTER_DB=$(OWN_BAD)/moved_tile.odb TILE_DB=$(CHECK_TILE_START) \
 	  $(OPENROAD) scripts/cluster_floorplan_check.tcl,$(OWN_BAD)/cluster_floorplan.log)
+
+# ---------------------------------------------------------------
+# Status handshake across compute resets
+# ---------------------------------------------------------------
+
+.PHONY: check-status check-status-bad
+
+STATUS_SOURCES := rtl/mxu_pkg.sv rtl/mxu_sync.sv rtl/mxu_cluster_reset.sv rtl/mxu_cluster_sequencer.sv \
+                  rtl/mxu_cluster_ring_node.sv
+
+check-status:
+	mkdir -p $(OWN_CHECKS)/status
+	iverilog -g2012 -s mxu_cluster_status_tb -o $(OWN_CHECKS)/status/status.vvp $(STATUS_SOURCES) \
+	  tb/mxu_cluster_status_tb.sv
+	vvp -n $(OWN_CHECKS)/status/status.vvp | tee $(OWN_CHECKS)/status/status.log | grep -v '^INFO'
+	tail -n 2 $(OWN_CHECKS)/status/status.log | grep -q '^BENCH PASS'
+
+# The sequencer copying its image in reset and clearing the acknowledge
+# there, as the status path of release 1.0 did
+check-status-bad: | $(OWN_BAD)
+	rm -rf $(OWN_BAD)/status
+	mkdir -p $(OWN_BAD)/status
+	cp $(STATUS_SOURCES) $(OWN_BAD)/status
+	sed -i -e 's/status_copy   = status_enable \&\& /status_copy   = /' \
+	  -e 's/status_acknowledge <= \(.*\);/status_acknowledge <= !reset \&\& (\1);/' \
+	  $(OWN_BAD)/status/mxu_cluster_sequencer.sv
+	! cmp -s rtl/mxu_cluster_sequencer.sv $(OWN_BAD)/status/mxu_cluster_sequencer.sv
+	iverilog -g2012 -s mxu_cluster_status_tb -o $(OWN_BAD)/status/status.vvp \
+	  $(patsubst rtl/%,$(OWN_BAD)/status/%,$(STATUS_SOURCES)) tb/mxu_cluster_status_tb.sv
+	$(call expect_miss,vvp -n $(OWN_BAD)/status/status.vvp,$(OWN_BAD)/status/status.log)
 
 # ---------------------------------------------------------------
 # Handshake registers

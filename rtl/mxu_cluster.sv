@@ -144,6 +144,7 @@ module mxu_cluster
   logic [3:0]       status_act_tlast_error;
   logic [3:0]       status_wgt_tlast_error;
   logic [7:0]       status_job_done;
+  logic [7:0]       status_job_taken;
 
   logic             grant;
   logic [8:0]       grant_last_beat;
@@ -193,6 +194,7 @@ module mxu_cluster
     .status_act_tlast_error (status_act_tlast_error),
     .status_wgt_tlast_error (status_wgt_tlast_error),
     .status_job_done        (status_job_done),
+    .status_job_taken       (status_job_taken),
     .grant                  (grant),
     .grant_last_beat        (grant_last_beat),
     .grant_act_sets         (grant_act_sets),
@@ -717,7 +719,8 @@ module mxu_cluster
     .status_config_error    (status_config_error),
     .status_act_tlast_error (status_act_tlast_error),
     .status_wgt_tlast_error (status_wgt_tlast_error),
-    .status_job_done        (status_job_done)
+    .status_job_done        (status_job_done),
+    .status_job_taken       (status_job_taken)
   );
 
   // ===============================================================

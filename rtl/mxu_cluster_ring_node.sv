@@ -34,7 +34,8 @@ module mxu_cluster_ring_node
   input  logic        status_config_error,
   input  logic [3:0]  status_act_tlast_error,
   input  logic [3:0]  status_wgt_tlast_error,
-  input  logic [7:0]  status_job_done
+  input  logic [7:0]  status_job_done,
+  input  logic [7:0]  status_job_taken
 );
 
   localparam logic [1:0] OP_WRITE         = 2'd0;
@@ -144,6 +145,11 @@ module mxu_cluster_ring_node
   logic [7:0]  job_done;
   logic        start_pending;
   logic        job_aborted;
+  logic [7:0]  job_next;
+  logic [7:0]  job_after_next;
+  logic [1:0]  status_takes;
+  logic        status_resumed;
+  logic        compute_reset_seen;
 
   logic        status_busy_q;
   logic        status_config_error_q;
@@ -163,17 +169,20 @@ module mxu_cluster_ring_node
   assign config_value = {config_passes, config_blocks, 4'd0, config_resident, 1'b0, config_format};
   assign param_value  = {16'd0, TILE_COUNT, 8'(PF_DEPTH)};
 
-  // Image fields read 0 while the compute domain is in reset
+  // The image is not current while the compute domain is in reset, or after
+  // a ring reset until the numbers have been resumed from it
+  assign compute_reset_seen = compute_reset_sync || !status_resumed;
+
   assign status_value = {job_written,
                          job_done,
-                         compute_reset_sync ? 4'd0 : status_wgt_tlast_error_q,
-                         compute_reset_sync ? 4'd0 : status_act_tlast_error_q,
+                         status_wgt_tlast_error_q,
+                         status_act_tlast_error_q,
                          3'd0,
                          job_aborted,
                          start_pending,
-                         status_config_error_q && !compute_reset_sync,
-                         status_busy_q && !compute_reset_sync,
-                         compute_reset_sync};
+                         status_config_error_q,
+                         status_busy_q && !compute_reset_seen,
+                         compute_reset_seen};
 
   always_comb begin
     known_address    = 1'b1;
@@ -198,7 +207,7 @@ module mxu_cluster_ring_node
   end
 
   assign start_write    = execute_write && (address == ADDR_START);
-  assign start_accepted = start_write && !compute_reset_sync && !start_pending;
+  assign start_accepted = start_write && !compute_reset_seen && !start_pending;
 
   always_comb begin
     if (execute_read ? !known_address : !writable_address) begin
@@ -212,12 +221,31 @@ module mxu_cluster_ring_node
 
   logic serve;
   logic status_take;
+  logic status_resume;
+  logic status_load;
 
   // No serve in reset, so the held image never changes under an acknowledge.
-  // No serve while COMPUTE_RESET is seen either, because the request may be a
-  // stale one from before that reset, and a start handed then would be lost.
+  // No serve while the compute reset is seen either, because the request may
+  // be a stale one from before that reset.
   assign serve       = !reset && !compute_reset_sync && config_request_sync && !config_acknowledge;
   assign status_take = status_request && status_acknowledge_sync;
+
+  // The first image after a ring reset may have been copied on a request
+  // that the reset withdrew, before the compute domain took a start handed
+  // just ahead of the reset. The second one is always copied later, so the
+  // numbers are resumed from it.
+  assign status_resume = status_take && (status_takes == 2'd1);
+  assign status_load   = status_take && (status_takes != 2'd0);
+
+  always_ff @(posedge ring_clk) begin
+    if (reset) begin
+      status_takes <= '0;
+    end else if (status_take && (status_takes != 2'd2)) begin
+      status_takes <= status_takes + 2'd1;
+    end
+  end
+
+  assign status_resumed = (status_takes == 2'd2);
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
@@ -233,14 +261,21 @@ module mxu_cluster_ring_node
     end
   end
 
-  // JOB_WRITTEN skips 0, so a job number of 0 always means none
+  // Job numbers skip 0, which means none, and the number that JOB_DONE
+  // holds, which would make a new start read as ended
+  assign job_next       = (job_written == 8'd255) ? 8'd1 : job_written + 8'd1;
+  assign job_after_next = (job_next == 8'd255) ? 8'd1 : job_next + 8'd1;
+
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       job_written   <= '0;
       job_handed    <= '0;
       start_pending <= 1'b0;
+    end else if (status_resume) begin
+      job_written   <= status_job_taken;
+      job_handed    <= status_job_taken;
     end else if (start_accepted) begin
-      job_written   <= (job_written == 8'd255) ? 8'd1 : job_written + 8'd1;
+      job_written   <= (job_next == job_done) ? job_after_next : job_next;
       start_pending <= 1'b1;
     end else if (serve && start_pending) begin
       job_handed    <= job_written;
@@ -248,11 +283,12 @@ module mxu_cluster_ring_node
     end
   end
 
-  // A compute reset clears the job number in its images, so 0 is never taken
+  // A compute reset clears the job numbers in its images, so 0 is never
+  // taken once the numbers have been resumed
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       job_done <= '0;
-    end else if (status_take && (status_job_done != 8'd0)) begin
+    end else if (status_resume || (status_load && (status_job_done != 8'd0))) begin
       job_done <= status_job_done;
     end
   end
@@ -273,14 +309,12 @@ module mxu_cluster_ring_node
   // Image handshakes
   // ===============================================================
 
+  // The acknowledge has no reset of its own. It falls only once the request
+  // has fallen, in reset too, so the compute domain never sees it drop while
+  // it may still take the held image. The compute reset clears the request,
+  // which brings the acknowledge to 0 at power-up.
   always_ff @(posedge ring_clk) begin
-    if (reset) begin
-      config_acknowledge <= 1'b0;
-    end else if (serve) begin
-      config_acknowledge <= 1'b1;
-    end else if (!config_request_sync) begin
-      config_acknowledge <= 1'b0;
-    end
+    config_acknowledge <= serve || (config_acknowledge && config_request_sync);
   end
 
   // Held image, stable while the acknowledge is high
@@ -307,12 +341,20 @@ module mxu_cluster_ring_node
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
-      status_busy_q            <= 1'b0;
+      status_busy_q <= 1'b0;
+    end else if (status_load) begin
+      status_busy_q <= status_busy;
+    end
+  end
+
+  // The errors describe the last job that the compute domain took. An image
+  // from a compute domain that has taken no start since its reset keeps them.
+  always_ff @(posedge ring_clk) begin
+    if (reset) begin
       status_config_error_q    <= 1'b0;
       status_act_tlast_error_q <= '0;
       status_wgt_tlast_error_q <= '0;
-    end else if (status_take) begin
-      status_busy_q            <= status_busy;
+    end else if (status_load && (status_job_taken != 8'd0)) begin
       status_config_error_q    <= status_config_error;
       status_act_tlast_error_q <= status_act_tlast_error;
       status_wgt_tlast_error_q <= status_wgt_tlast_error;

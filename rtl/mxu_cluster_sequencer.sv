@@ -29,6 +29,7 @@ module mxu_cluster_sequencer
   output logic [3:0]       status_act_tlast_error,
   output logic [3:0]       status_wgt_tlast_error,
   output logic [7:0]       status_job_done,
+  output logic [7:0]       status_job_taken,
 
   // Ingress grants
   output logic             grant,
@@ -86,6 +87,7 @@ module mxu_cluster_sequencer
   logic       config_error;
   logic [7:0] job_number;
   logic [7:0] job_done;
+  logic [7:0] job_taken;
   logic       take;
   logic       image_valid;
   logic       start_job;
@@ -119,8 +121,10 @@ module mxu_cluster_sequencer
   // ===============================================================
 
   logic status_request_sync;
+  logic status_enable;
   logic status_copy;
   logic status_taken;
+  logic status_fresh;
   logic error_mask;
 
   mxu_sync u_status_request_sync (
@@ -129,21 +133,22 @@ module mxu_cluster_sequencer
     .q   (status_request_sync)
   );
 
-  assign status_copy  = status_request_sync && !status_acknowledge;
-  assign status_taken = status_acknowledge && !status_request_sync;
+  // No copy while the units are in reset, so the image never takes values
+  // that are being reset
+  assign status_enable = port_enable && !reset;
+  assign status_copy   = status_enable && status_request_sync && !status_acknowledge;
+  assign status_taken  = status_acknowledge && !status_request_sync;
 
   // The ingress flags clear one edge after the grant, and they belong to an
   // older job after a refused start, so both cases read as 0.
   assign error_mask = config_error || grant;
 
+  // The acknowledge has no reset of its own. It falls only once the request
+  // has fallen, in reset too, so the ring domain never sees it drop while it
+  // may still take the held image. The ring reset clears the request, which
+  // brings the acknowledge to 0 at power-up.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      status_acknowledge <= 1'b0;
-    end else if (status_copy) begin
-      status_acknowledge <= 1'b1;
-    end else if (status_taken) begin
-      status_acknowledge <= 1'b0;
-    end
+    status_acknowledge <= status_copy || (status_acknowledge && status_request_sync);
   end
 
   // Held until the ring domain has taken it
@@ -154,16 +159,23 @@ module mxu_cluster_sequencer
       status_act_tlast_error <= error_mask ? 4'd0 : act_tlast_error;
       status_wgt_tlast_error <= error_mask ? 4'd0 : wgt_tlast_error;
       status_job_done        <= job_done;
+      status_job_taken       <= job_taken;
     end
   end
 
-  // COMPUTE_RESET is held until the ring domain has taken a status image made
-  // after the reset, so a short pulse is seen and no older image looks current.
+  // COMPUTE_RESET is held until the ring domain has taken an image copied
+  // after the reset, so a short pulse is seen and no older image looks current
   always_ff @(posedge clk) begin
     if (!port_enable || reset) begin
+      status_fresh     <= 1'b0;
       compute_in_reset <= 1'b1;
-    end else if (status_taken) begin
-      compute_in_reset <= 1'b0;
+    end else begin
+      if (status_copy) begin
+        status_fresh <= 1'b1;
+      end
+      if (status_taken && status_fresh) begin
+        compute_in_reset <= 1'b0;
+      end
     end
   end
 
@@ -198,6 +210,7 @@ module mxu_cluster_sequencer
       config_error   <= 1'b0;
       job_number     <= '0;
       job_done       <= '0;
+      job_taken      <= '0;
       job_format     <= '0;
       job_resident   <= 1'b0;
       job_last_block <= '0;
@@ -208,6 +221,7 @@ module mxu_cluster_sequencer
       grant <= start_job;
       // A refused start is done when it is taken
       if (take && image_start) begin
+        job_taken    <= image_job;
         config_error <= !image_valid;
         if (!image_valid) begin
           job_done <= image_job;

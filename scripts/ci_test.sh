@@ -10,10 +10,12 @@ NUM_THREADS=${NUM_THREADS:-8}
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
 failed=()
+total=0
 
 step() {
   local name=$1
   shift
+  total=$((total + 1))
   echo "== $name"
   if "$@" > "$LOG_DIR/$name.log" 2>&1; then
     tail -n 3 "$LOG_DIR/$name.log"
@@ -49,6 +51,13 @@ signoff_step "$LOG_DIR/signoff_tile_function.log" signoff/mxu_tile.toml \
 tile_function=$!
 
 # ---------------------------------------------------------------
+# Status handshake of the cluster control, with its bad input
+# ---------------------------------------------------------------
+
+step status make --no-print-directory check-status
+step status_bad make --no-print-directory check-status-bad
+
+# ---------------------------------------------------------------
 # Flow through global placement of the tile, with its checks
 # ---------------------------------------------------------------
 
@@ -69,6 +78,7 @@ step early_cluster signoff_step "$LOG_DIR/early_cluster.signoff.log" signoff/mxu
 
 for pair in "cluster_function:$cluster_function" "tile_function:$tile_function"; do
   name=${pair%%:*}
+  total=$((total + 1))
   if wait "${pair##*:}"; then
     tail -n 4 "$LOG_DIR/signoff_$name.log"
     echo "ok     $name"
@@ -79,6 +89,5 @@ for pair in "cluster_function:$cluster_function" "tile_function:$tile_function";
   fi
 done
 
-total=10
 echo "$((total - ${#failed[@]})) passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -62,19 +62,20 @@ reason = "scan flip-flops are swapped after the floorplan and stitched after glo
 scheme = "synchroniser"
 from   = ["u_ring_node.config_acknowledge_reg", "u_ring_node.status_request_reg", "u_sequencer.compute_in_reset_reg",
           "u_sequencer.config_request_reg", "u_sequencer.status_acknowledge_reg"]
-reason = "four-phase request and acknowledge of the configuration and status images, and the compute-reset flag, each through a two-flop mxu_sync"
+reason = "four-phase request and acknowledge of the configuration and status images, and the compute-reset flag, each through a two-flop mxu_sync; an acknowledge falls only after its synchronized request has fallen, in either domain's reset too"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.image_blocks[*]_reg", "u_ring_node.image_format[*]_reg", "u_ring_node.image_passes[*]_reg",
           "u_ring_node.image_resident_reg", "u_ring_node.image_start_reg", "u_ring_node.image_job[*]_reg"]
-reason = "configuration image held in the ring domain while its acknowledge is high; the compute domain loads it on the synchronized acknowledge"
+reason = "configuration image held in the ring domain from its serve until the compute domain has taken it; it is served only on a new request and never in reset, and the acknowledge falls only after the request has, so the image is stable whenever the compute domain's synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sequencer.status_wgt_tlast_error[*]_reg", "u_sequencer.status_act_tlast_error[*]_reg",
-          "u_sequencer.status_config_error_reg", "u_sequencer.status_busy_reg", "u_sequencer.status_job_done[*]_reg"]
-reason = "status image held in the compute domain while its acknowledge is high; the ring domain loads it on the synchronized acknowledge"
+          "u_sequencer.status_config_error_reg", "u_sequencer.status_busy_reg", "u_sequencer.status_job_done[*]_reg",
+          "u_sequencer.status_job_taken[*]_reg"]
+reason = "status image held in the compute domain from its copy until the ring domain has taken it; it is copied only on a new request and never in reset, and the acknowledge falls only after the request has, so the image is stable whenever the ring domain's synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "reset"

@@ -42,6 +42,10 @@ module mxu_cluster_tb;
   localparam int ST_START_PENDING = 3;
   localparam int ST_JOB_ABORTED   = 4;
 
+  localparam logic [31:0] STATUS_ALL     = 32'hFFFF_FFFF;
+  localparam logic [31:0] STATUS_FLAGS   = 32'hFFFF_00FF;
+  localparam logic [31:0] STATUS_NUMBERS = 32'hFFFF_00EB;
+
   localparam int SINK_READY  = 0;
   localparam int SINK_LOW    = 1;
   localparam int SINK_RANDOM = 2;
@@ -237,9 +241,11 @@ module mxu_cluster_tb;
   logic [31:0]  model_config;
   int           model_written;
   int           model_done;
+  int           model_taken;
+  int           model_finished;
+  bit           resume_pending;
   int           expect_act_err;
   int           expect_wgt_err;
-  bit           done_check_on;
   bit           expect_aborted;
 
   // Case file buffers
@@ -532,8 +538,14 @@ module mxu_cluster_tb;
 
   class bench_host;
 
+    // A start never takes 0 or the number that JOB_DONE holds
     function int next_written(input int value);
-      return (value == 255) ? 1 : value + 1;
+      int next;
+      next = (value == 255) ? 1 : value + 1;
+      if (next == model_done) begin
+        next = (next == 255) ? 1 : next + 1;
+      end
+      return next;
     endfunction
 
     function logic [31:0] make_config(input int format, input bit resident,
@@ -723,12 +735,25 @@ module mxu_cluster_tb;
     // STATUS read with the checks that hold at any time
     task status_read(output logic [31:0] status);
       ring_read(ADDR_STATUS, status);
+      status_check(status);
+    endtask
+
+    // Until the ring domain has resumed after its reset, JOB_WRITTEN is not
+    // yet known
+    task status_check(input logic [31:0] status);
+      if (status[ST_COMPUTE_RESET] && status[ST_BUSY]) begin
+        fail($sformatf("STATUS %h: BUSY must read 0 while COMPUTE_RESET is set", status));
+      end
+      if (status[ST_BUSY] && (status[ST_CONFIG_ERROR] || job_done(status) == job_written(status))) begin
+        fail($sformatf("STATUS %h: a running job shows CONFIG_ERROR or JOB_DONE at JOB_WRITTEN", status));
+      end
+      if (resume_pending && status[ST_COMPUTE_RESET]) begin
+        return;
+      end
+      resume_pending = 1'b0;
       if (job_written(status) != model_written) begin
         fail($sformatf("STATUS.JOB_WRITTEN %0d, expected %0d (STATUS %h)", job_written(status), model_written,
                        status));
-      end
-      if (status[ST_COMPUTE_RESET] && (status[ST_BUSY] || status[ST_CONFIG_ERROR] || status[15:8] != 8'h00)) begin
-        fail($sformatf("STATUS %h: BUSY, CONFIG_ERROR and the tlast errors must read 0 in compute reset", status));
       end
     endtask
 
@@ -772,6 +797,7 @@ module mxu_cluster_tb;
         end
         status_read(status);
       end
+      model_taken = model_written;
     endtask
 
     // Waits until JOB_DONE has caught up with JOB_WRITTEN and BUSY is low
@@ -786,6 +812,8 @@ module mxu_cluster_tb;
         end
         status_read(status);
       end
+      model_taken    = model_written;
+      model_finished = model_written;
     endtask
 
     task ring_expect_clear();
@@ -1001,6 +1029,52 @@ module mxu_cluster_tb;
       job_add("refused_config", value, 0, 0, 0);
     endtask
 
+    // Keeps the first passes of the streamed job loaded last
+    task job_trim(input int passes);
+      int job;
+      int set_beats;
+      int dropped;
+      job = job_total - 1;
+      if (job_config[job][3] || passes < 1 || passes > job_passes[job]) begin
+        fail($sformatf("job %0d (%s) cannot be cut to %0d passes", job, job_case[job], passes));
+      end
+      set_beats = 2 * job_blocks[job];
+      dropped   = job_passes[job] - passes;
+      for (int s = 0; s < STREAMS; s++) begin
+        beat_count[s] = beat_count[s] - set_beats * dropped;
+      end
+      res_count = res_count - 16 * dropped;
+      job_config[job][31:16] = 16'(passes);
+      job_passes[job]        = passes;
+      job_res_beats[job]     = 16 * passes;
+    endtask
+
+    // Job with random beats, tlast where due, that a compute reset cuts
+    // before any result
+    task job_add_cut(input logic [31:0] value);
+      int           job;
+      int           blocks;
+      int           beats;
+      logic [287:0] noise;
+      if (config_refused(value)) begin
+        fail($sformatf("CONFIG %h is a refused job", value));
+      end
+      blocks = int'(value[15:8]);
+      job = job_total;
+      job_add("cut", value, value[3] ? 2 * blocks : 2 * blocks * int'(value[31:16]),
+              2 * blocks * int'(value[31:16]), 0);
+      for (int s = 0; s < STREAMS; s++) begin
+        beats = (s < 4 && value[3]) ? 2 * blocks : 2 * blocks * int'(value[31:16]);
+        for (int i = 0; i < beats; i++) begin
+          noise = {random_next(), random_next(), random_next(), random_next(), random_next(),
+                   random_next(), random_next(), random_next(), random_next()};
+          beat_mem[s][beat_count[s]] = {i % (2 * blocks) == 2 * blocks - 1, noise[271:0]};
+          beat_owner[s][beat_count[s]] = job;
+          beat_count[s] = beat_count[s] + 1;
+        end
+      end
+    endtask
+
     // Drops every job, beat and result that the session still holds
     task session_clear();
       streams_flush = 1'b1;
@@ -1084,19 +1158,8 @@ module mxu_cluster_tb;
       end
       clk_wait(32);
 
-      if (done_check_on) begin
-        job_done_wait(4000, status);
-        model_done = model_written;
-      end else begin
-        limit = cycle + 4000;
-        status_read(status);
-        while (status[ST_BUSY] || status[ST_START_PENDING]) begin
-          if (cycle > limit) begin
-            fail($sformatf("STATUS.BUSY or START_PENDING stays set after the last result (STATUS %h)", status));
-          end
-          status_read(status);
-        end
-      end
+      job_done_wait(4000, status);
+      model_done = model_written;
       last_job = job_total - 1;
       if (status[ST_CONFIG_ERROR] != job_refused[last_job]) begin
         fail($sformatf("STATUS %h: CONFIG_ERROR %b after job %0d (%s)", status, status[ST_CONFIG_ERROR], last_job,
@@ -1131,9 +1194,11 @@ module mxu_cluster_tb;
       compute_reset_request = 1'b1;
       @(negedge clk);
       #0.1ns;
-      quiet_from  = rst_fall_cycle + (test_mode ? 2 : 5);
-      quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
-      quiet_on    = 1'b1;
+      quiet_from     = rst_fall_cycle + (test_mode ? 2 : 5);
+      quiet_until    = 64'h7FFF_FFFF_FFFF_FFFF;
+      quiet_on       = 1'b1;
+      model_taken    = 0;
+      model_finished = 0;
     endtask
 
     // The handshake outputs may rise from F + 5 on, and F is at least two
@@ -1144,6 +1209,16 @@ module mxu_cluster_tb;
       @(negedge clk);
       #0.1ns;
     endtask
+
+    // The ring domain forgets CONFIG and a pending start, and resumes
+    // JOB_WRITTEN and JOB_DONE from the compute domain's status images
+    function void ring_reset_model();
+      model_config   = CONFIG_RESET;
+      model_written  = model_taken;
+      model_done     = model_finished;
+      expect_aborted = 1'b0;
+      resume_pending = 1'b1;
+    endfunction
 
     task status_compute_reset_wait(input bit level);
       logic [31:0] status;
@@ -1156,6 +1231,23 @@ module mxu_cluster_tb;
         end
         status_read(status);
       end
+    endtask
+
+    // Ring reset alone, low for `cycles` ring_clk periods. It returns
+    // before ring_rst_n rises; the node takes a frame that starts at the
+    // third edge after this one, so no frame is booked earlier.
+    task ring_reset_pulse(input int cycles);
+      @(posedge ring_clk);
+      #1.0ns;
+      ring_reset_request = 1'b1;
+      ring_wait(cycles);
+      @(posedge ring_clk);
+      #1.0ns;
+      ring_reset_request = 1'b0;
+      if (ring_tx_next < ring_cycle + 3) begin
+        ring_tx_next = ring_cycle + 3;
+      end
+      ring_reset_model();
     endtask
 
     // ---------------------------------------------------------------
@@ -1405,9 +1497,7 @@ module mxu_cluster_tb;
       end
       ring_wait(12);
 
-      // The ring domain forgets CONFIG, JOB_WRITTEN and a pending start
-      model_config  = CONFIG_RESET;
-      model_written = 0;
+      ring_reset_model();
       @(posedge ring_clk);
       #1.0ns;
       ring_reset_request = 1'b0;
@@ -1457,10 +1547,15 @@ module mxu_cluster_tb;
         ring_read(ADDR_CONFIG, value);
       end
 
-      // Later frames execute intact
+      // Later frames execute intact. Once resumed, the ring domain shows the
+      // running job and none of a start that was pending.
+      status_compute_reset_wait(1'b0);
       status_read(status);
       if (status[ST_START_PENDING]) begin
         fail($sformatf("STATUS %h: a start survived the ring reset", status));
+      end
+      if (!status[ST_BUSY] || status[ST_JOB_ABORTED] || job_done(status) != model_done) begin
+        fail($sformatf("STATUS %h after the ring reset, expected BUSY and JOB_DONE %0d", status, model_done));
       end
       ring_read(ADDR_ID, value);
     endtask
@@ -1486,13 +1581,11 @@ module mxu_cluster_tb;
         fail($sformatf("STATUS %h: job not busy across the ring resets", status));
       end
 
-      // The job completes with the configuration it took. JOB_WRITTEN
-      // restarted from 0 while JOB_DONE takes the job's own number.
+      // The job completes with the configuration it took, and JOB_DONE
+      // reaches the number that JOB_WRITTEN resumed
       phase = "job across ring resets";
       sink_mode = SINK_READY;
-      done_check_on = 1'b0;
       jobs_finish(12000);
-      done_check_on = 1'b1;
 
       // A later job
       session_clear();
@@ -1678,6 +1771,11 @@ module mxu_cluster_tb;
       while (!wrapped || model_written < 2) begin
         written = model_written;
         start_write(code);
+
+        // The previous start has been handed over and is refused at once
+        if (code == CODE_DONE) begin
+          model_done = written;
+        end
         if (code == CODE_DONE && written == 255) begin
           wrapped = 1'b1;
           status_read(status);
@@ -2007,6 +2105,259 @@ module mxu_cluster_tb;
       test_ring_reset();
     endtask
 
+    // ---------------------------------------------------------------
+    // Test: status
+    // ---------------------------------------------------------------
+
+    function logic [31:0] status_value(input int written, input int done, input int errors, input int flags);
+      return {written[7:0], done[7:0], errors[7:0], flags[7:0]};
+    endfunction
+
+    // STATUS compared with an expected value in the bits of mask, before
+    // the checks of every read
+    task status_expect(input logic [31:0] expected, input logic [31:0] mask, input string what);
+      logic [31:0] status;
+      ring_read(ADDR_STATUS, status);
+      if ((status & mask) != (expected & mask)) begin
+        fail($sformatf("STATUS %h %s, expected %h in mask %h", status, what, expected, mask));
+      end
+      status_check(status);
+    endtask
+
+    // A host that waits for JOB_DONE = JOB_WRITTEN or for JOB_ABORTED
+    task host_wait(input int limit_cycles);
+      logic [31:0] status;
+      longint      limit;
+      limit = cycle + limit_cycles;
+      status_read(status);
+      while (job_done(status) != job_written(status) && !status[ST_JOB_ABORTED]) begin
+        if (cycle > limit) begin
+          fail($sformatf("host wait for JOB_DONE = JOB_WRITTEN or JOB_ABORTED not ended after %0d cycles (STATUS %h)",
+                         limit_cycles, status));
+        end
+        status_read(status);
+      end
+    endtask
+
+    // Compute reset of `length` cycles once the job has taken a beat
+    task status_abandon(input int length);
+      int accepted;
+      accepted = accepted_total;
+      streams_enabled = 1'b1;
+      while (accepted_total == accepted) begin
+        clk_wait(1);
+      end
+      compute_reset_assert();
+      clk_wait(length - 1);
+      compute_reset_release();
+      quiet_until = rst_rise_cycle + 7;
+      session_clear();
+      status_compute_reset_wait(1'b0);
+    endtask
+
+    // Cut job with its streams held back, taken and running
+    task status_cut_job_running();
+      session_clear();
+      streams_enabled = 1'b0;
+      job_add_cut(make_config(0, 1'b0, 8, 6));
+      job_launch(0);
+      job_next = 1;
+      job_running_wait(2000);
+    endtask
+
+    // A ring reset after a completed job, then a job started after it
+    task status_ring_after_job();
+      session_clear();
+      case_load("extremes");
+      job_trim(1);
+      session_run(4000);
+      phase = "ring reset after a job";
+      status_expect(status_value(model_written, model_written, 0, 0), STATUS_ALL, "after the job");
+      ring_reset_pulse(3);
+      ring_wait(40);
+      status_expect(status_value(model_written, model_done, 0, 0), STATUS_ALL, "40 ring cycles after the ring reset");
+
+      status_cut_job_running();
+      phase = "job after a ring reset";
+      status_expect(status_value(model_written, model_done, 0, 1 << ST_BUSY), STATUS_ALL, "while the job runs");
+      status_abandon(3);
+      status_expect(status_value(model_written, model_done, 0, 1 << ST_JOB_ABORTED), STATUS_FLAGS,
+                    "after a compute reset abandoned the job");
+      host_wait(2000);
+      quiet_on = 1'b0;
+    endtask
+
+    // A job taken before a ring reset keeps its number and is abandoned later
+    task status_ring_while_running();
+      status_cut_job_running();
+      phase = "ring reset while a job runs";
+      status_expect(status_value(model_written, model_done, 0, 1 << ST_BUSY), STATUS_ALL, "while the job runs");
+      ring_reset_pulse(3);
+      ring_wait(40);
+      status_expect(status_value(model_written, model_done, 0, 1 << ST_BUSY), STATUS_ALL,
+                    "40 ring cycles after the ring reset, the job running");
+
+      phase = "compute reset after a ring reset";
+      status_abandon(3);
+      host_wait(2000);
+      status_expect(status_value(model_written, model_done, 0, 1 << ST_JOB_ABORTED), STATUS_FLAGS,
+                    "after a compute reset abandoned the job taken before the ring reset");
+      quiet_on = 1'b0;
+    endtask
+
+    // A start pending at a ring reset is lost and never runs
+    task status_pending_lost();
+      int code;
+
+      session_clear();
+      case_load("small");
+      streams_enabled = 1'b0;
+      job_launch(0);
+      job_next = 1;
+      job_running_wait(2000);
+      phase = "start pending at a ring reset";
+      start_write(code);
+      if (code != CODE_DONE) begin
+        fail($sformatf("START during a running job answered code %0d", code));
+      end
+      status_expect(status_value(model_written, model_done, 0, (1 << ST_BUSY) | (1 << ST_START_PENDING)), STATUS_ALL,
+                    "with a start pending behind the job");
+      ring_reset_pulse(3);
+      ring_wait(40);
+      status_expect(status_value(model_written, model_done, 0, 1 << ST_BUSY), STATUS_ALL,
+                    "after the ring reset lost the pending start");
+      streams_enabled = 1'b1;
+      jobs_finish(4000);
+      clk_wait(200);
+      phase = "lost start";
+      status_expect(status_value(model_written, model_written, 0, 0), STATUS_ALL, "after the job, the lost start idle");
+    endtask
+
+    // A compute reset before the ring domain resumes: both numbers resume at 0
+    task status_compute_before_resume();
+      status_cut_job_running();
+      phase = "compute reset before the ring domain resumes";
+      ring_reset_pulse(3);
+      compute_reset_assert();
+      clk_wait(2);
+      compute_reset_release();
+      quiet_until = rst_rise_cycle + 7;
+      model_written = 0;
+      model_done    = 0;
+      session_clear();
+      status_compute_reset_wait(1'b0);
+      status_expect(status_value(0, 0, 0, 0), STATUS_NUMBERS, "after a compute reset before the ring domain resumed");
+      quiet_on = 1'b0;
+
+      streams_enabled = 1'b1;
+      case_load("small");
+      session_run(4000);
+    endtask
+
+    // A refused job's CONFIG_ERROR outlasts a later compute reset; the last
+    // round reads STATUS in the reset
+    task status_refusal_kept();
+      int          code;
+      logic [31:0] expected;
+
+      for (int length = 3; length <= 14; length++) begin
+        phase = (length < 14) ? $sformatf("refusal, then a compute reset of %0d cycles", length)
+                              : "refusal, then a STATUS read in compute reset";
+        session_clear();
+        job_add_refused(make_config(3, 1'b0, 2, 2));
+        ring_write(ADDR_CONFIG, job_config[0], CODE_DONE);
+        job_start_cycle[0] = cycle;
+        start_write(code);
+        if (code != CODE_DONE) begin
+          fail($sformatf("START of a refused job answered code %0d", code));
+        end
+        job_next = 1;
+        expected = status_value(model_written, model_written, 0, 1 << ST_CONFIG_ERROR);
+        ring_wait(30);
+
+        // No STATUS read between the refusal and the reset
+        compute_reset_assert();
+        if (length < 14) begin
+          clk_wait(length - 1);
+        end else begin
+          status_compute_reset_wait(1'b1);
+          status_expect(expected | (1 << ST_COMPUTE_RESET), STATUS_ALL, "in the compute reset");
+        end
+        compute_reset_release();
+        quiet_until = rst_rise_cycle + 7;
+        ring_wait(40);
+        status_expect(expected, STATUS_ALL & ~(32'(1) << ST_COMPUTE_RESET), "40 ring cycles after the compute reset");
+        status_compute_reset_wait(1'b0);
+        status_expect(expected, STATUS_ALL, "after the compute reset");
+        model_done = model_written;
+        quiet_on = 1'b0;
+      end
+    endtask
+
+    // A stray tlast on s_act0 stays in ACT_TLAST_ERR across a compute reset.
+    // The job runs first with CONFIG_ERROR low after any refused job.
+    task status_tlast_kept();
+      int          length;
+      logic [31:0] expected;
+
+      for (int round = 0; round < 2; round++) begin
+        length = (round == 0) ? 3 : 13;
+        session_clear();
+        case_load("small");
+        beat_mem[0][0][272] = 1'b1;
+        expect_act_err = 1;
+        streams_enabled = 1'b0;
+        job_launch(0);
+        job_next = 1;
+        job_running_wait(2000);
+        phase = $sformatf("tlast error, then a compute reset of %0d cycles", length);
+        status_expect(status_value(model_written, model_done, 0, 1 << ST_BUSY), STATUS_ALL, "while the job runs");
+        streams_enabled = 1'b1;
+        jobs_finish(4000);
+        phase = $sformatf("tlast error, then a compute reset of %0d cycles", length);
+        expected = status_value(model_written, model_written, expect_act_err, 0);
+        compute_reset_assert();
+        clk_wait(length - 1);
+        compute_reset_release();
+        quiet_until = rst_rise_cycle + 7;
+        ring_wait(40);
+        status_expect(expected, STATUS_ALL & ~(32'(1) << ST_COMPUTE_RESET), "40 ring cycles after the compute reset");
+        status_compute_reset_wait(1'b0);
+        status_expect(expected, STATUS_ALL, "after the compute reset");
+        quiet_on = 1'b0;
+      end
+    endtask
+
+    // Each section goes on from the state of the one before; +section=NAME
+    // runs one alone after power up
+    task test_status();
+      string section;
+
+      sink_mode = SINK_READY;
+      gap_permille = 0;
+      section = "";
+      void'($value$plusargs("section=%s", section));
+      phase = "power up";
+      status_compute_reset_wait(1'b0);
+      case (section)
+        "": begin
+          status_ring_after_job();
+          status_ring_while_running();
+          status_pending_lost();
+          status_compute_before_resume();
+          status_refusal_kept();
+          status_tlast_kept();
+        end
+        "ring_after_job":        status_ring_after_job();
+        "ring_while_running":    status_ring_while_running();
+        "pending_lost":          status_pending_lost();
+        "compute_before_resume": status_compute_before_resume();
+        "refusal_kept":          status_refusal_kept();
+        "tlast_kept":            status_tlast_kept();
+        default:                 fail($sformatf("unknown section %s", section));
+      endcase
+    endtask
+
     // -------------------------------------------------------------
     // Reset and test selection
     // -------------------------------------------------------------
@@ -2047,6 +2398,7 @@ module mxu_cluster_tb;
         "workload":      test_workload();
         "reset_step":    test_reset_step();
         "test_mode":     test_test_mode();
+        "status":        test_status();
         default:         fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -2113,9 +2465,11 @@ module mxu_cluster_tb;
     model_config          = CONFIG_RESET;
     model_written         = 0;
     model_done            = 0;
+    model_taken           = 0;
+    model_finished        = 0;
+    resume_pending        = 1'b0;
     expect_act_err        = 0;
     expect_wgt_err        = 0;
-    done_check_on         = 1'b1;
     expect_aborted        = 1'b0;
     pf_depth              = 0;
     watchdog_cycles       = 60000;
