@@ -223,14 +223,16 @@ CLUSTER_ECO_PORT_BUFFER   := BUFx4_ASAP7_75t_L
 CLUSTER_ECO_REPEATER_PATH := 380 13 5 13 5 412 370 412
 CLUSTER_ECO_REPEATER_HOP  := 80
 # ECO passes whose detailed route starts from the guides with every wire
-# but the spine's taken up; a pass not listed routes incrementally and
-# falls back to the same full route when markers are left. The function
-# pass's full route reached no marker on MS2's database (V2), where its
-# incremental route had stayed at 1,126 (MS2). Neither mode is sure: V3's
-# check pass stayed at 2,859 markers routed incrementally and at about
-# 2,890 routed in full, in the same two places (the north-west corner's
-# hold cells, the drain chain on M4 in the south strip at x 180 to 260 um).
-CLUSTER_ECO_FULL_REROUTE  := func
+# but the spine's taken up. A pass routed incrementally finds pin access
+# among the wires that it keeps: the function pass of MS2, the check pass
+# of MS4 and that of a clean rebuild of 1.0 on a second machine stopped
+# at a flip-flop pin in a weight ingress without an access point
+# (DRT-1231), and V3's check pass left 2,859 markers around its new
+# cells. The function passes of V2, MS4 and MS5 routed from the guides as
+# the first route of their sessions, and each ended with no marker, so
+# every pass that changes a cell routes so. A pass that takes its input
+# as it is does not route.
+CLUSTER_ECO_FULL_REROUTE  := func check shift
 
 # Finish: setup misses left on the extracted wires are mended by SLVT
 # twins of their LVT cells up to this slack, each cell keeping the hold

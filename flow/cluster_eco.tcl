@@ -509,6 +509,13 @@ while 1 {
   if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output_text -> name]} {
     error $message
   }
+  # A route from the guides is not called again in the same session. The
+  # router keeps its state from the failed call, and the second calls of
+  # MS2, V3 and MS4 ended their schedules at 1,126, about 2,890 and 999
+  # markers.
+  if {$pass in $::env(ECO_FULL_REROUTE)} {
+    utl::error FLW 82 "pin $name has no access point in the route from the guides: $message"
+  }
   # A pin without access in an incremental route: first the wires of
   # every net of that cell are taken up, large ones too, with the small
   # nets around it. V2's check pass met it at a scan enable pin beside its
