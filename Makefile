@@ -172,7 +172,7 @@ $(STAMPS)/eco.hash: FORCE
 	$(call stamp,flow/load.tcl flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES),$(ECO_VARS) $(KIT_VARS) RCX_RULES)
 
 $(STAMPS)/finish.hash: FORCE
-	$(call stamp,flow/load.tcl flow/finish.tcl $(SDC_FILES),$(FINISH_VARS) $(KIT_VARS) RCX_RULES)
+	$(call stamp,flow/load.tcl flow/finish.tcl flow/final_timing.tcl flow/tile_final_report.tcl $(SDC_FILES),$(FINISH_VARS) $(KIT_VARS) RCX_RULES)
 
 $(STAMPS)/gds.hash: FORCE
 	$(call stamp,flow/gds.py,TOP TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH)
@@ -239,6 +239,8 @@ $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_route.odb $(STAMPS)/eco.hash
 finish: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_eco.odb $(STAMPS)/finish.hash
 	$(call openroad,flow/finish.tcl,6_final)
+	$(call openroad,flow/final_timing.tcl,6_final_timing)
+	$(call openroad,flow/tile_final_report.tcl,6_final_report)
 
 gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(STAMPS)/gds.hash

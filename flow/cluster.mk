@@ -403,7 +403,7 @@ $(CLUSTER_STAMPS)/eco.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl flow/cluster_wide_wires.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_ECO_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_finish.tcl flow/cluster_final_timing.tcl flow/cluster_final_report.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_finish.tcl flow/final_timing.tcl flow/cluster_final_report.tcl $(CLUSTER_SDC_FILES),$(CLUSTER_FINISH_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/gds.hash: FORCE
 	$(call stamp,flow/gds.py $(TILE_LEF),TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH TILE_GDS)
@@ -451,7 +451,7 @@ $(CLUSTER_DIR)/5_4_eco.odb: $(CLUSTER_DIR)/5_3_route.odb $(CLUSTER_STAMPS)/eco.h
 cluster-finish: $(CLUSTER_DIR)/6_final.odb
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_4_eco.odb $(CLUSTER_STAMPS)/finish.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_finish.tcl,$(CLUSTER_LOGS),6_final)
-	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_final_timing.tcl,$(CLUSTER_LOGS),6_final_timing)
+	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/final_timing.tcl,$(CLUSTER_LOGS),6_final_timing)
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV),flow/cluster_final_report.tcl,$(CLUSTER_LOGS),6_final_report)
 
 # Hand-off views of the cluster: abstract, and a timing view of each

@@ -2,7 +2,7 @@
 # cluster_final_report.tcl : final reports of the finished cluster
 # ---------------------------------------------------------------
 
-# A fresh session on the database that cluster_final_timing.tcl wrote,
+# A fresh session on the database that final_timing.tcl wrote,
 # with its extracted wires at both corners and the constraints read after
 # them, as the mean clock arrival of the port budgets needs
 

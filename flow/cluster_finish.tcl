@@ -96,4 +96,4 @@ foreach corner {ss ff} {
 }
 
 # Constraints, the last setup repair and the reports follow in
-# cluster_final_timing.tcl, in a session of its own
+# final_timing.tcl, in a session of its own

@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------
-# cluster_final_timing.tcl : last setup repair
+# final_timing.tcl : last setup repair of a finished level
 # ---------------------------------------------------------------
 
-# Reads the finished cluster and its extracted wires. Setup misses left
+# Reads the finished level and its extracted wires. Setup misses left
 # there are mended by threshold voltage alone, which moves no wire; the
 # database, DEF and netlist are written again only if a cell changed.
-# This runs apart from cluster_finish.tcl, whose extraction would drop
-# the router's patches from a database written after it.
+# This runs apart from the finish, whose extraction would drop the
+# router's patches from a database written after it.
 
 source flow/load.tcl
 
@@ -97,7 +97,7 @@ if {$swapped_cells > 0} {
   write_verilog -remove_cells $physical $build/6_final.v
 }
 
-# The reports come from a fresh session (flow/cluster_final_report.tcl):
+# The reports come from a fresh session (the level's final report):
 # after the swaps of run MS1, this session read -1232.8 ps of setup at SS
 # where a fresh one on the written database reads +4.7 ps
 set file [open $reports/6_final_swap.txt w]
