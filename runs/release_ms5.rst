@@ -24,7 +24,7 @@ in the hand-off SDC heads, read only by ``make handoff``) and to
 ``e7b0016`` at 07:04 (documents, run records and the removal of the
 hand-off row from ``signoff/pending``). None of these commits changes an
 input of any flow stage, so every stage ran once from an empty folder
-on the flow of ``e7b0016``, the release commit (tag ``v1.0``).
+on the flow of ``e7b0016``, the release commit.
 
 MS5 repeats MS4 exactly. The tile's final netlist and DEF and the
 cluster's final netlist and DEF are byte for byte those of MS4, and
