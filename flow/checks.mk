@@ -319,9 +319,9 @@ check-handshake-bad: $(OWN_BAD)/handshake.tcl
 .PHONY: handoff-sdc check-handoff check-handoff-bad
 
 # Runs whose databases the views come from, named in each SDC's head:
-# the release build of 1.0
-HANDOFF_RUN_TILE    ?= MS5
-HANDOFF_RUN_CLUSTER ?= MS5
+# the release build of 1.0.1
+HANDOFF_RUN_TILE    ?= MS7
+HANDOFF_RUN_CLUSTER ?= MS7
 
 # Stand-alone SDC of each level, mode and corner beside the views, each
 # timed against the project's own constraints

@@ -79,10 +79,71 @@ proc vt_swap_setup {target keep} {
   return $swapped
 }
 
+# ---------------------------------------------------------------
+# Slew by threshold voltage
+# ---------------------------------------------------------------
+
+# The driver of a pin that misses its slew or capacitance limit takes its
+# SLVT twin in place, while each of its pins keeps FINISH_HOLD_KEEP ps of
+# hold slack. MS7's shift pass routed every net again, and its finish
+# then left place17674/A at 338.9 ps against the 320 ps limit.
+proc limit_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc vt_swap_limits {keep} {
+  set swapped 0
+  foreach name [limit_pins] {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst isBlock] || ![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set safe 1
+    foreach cell_pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set slack [get_property $cell_pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $keep} {
+        set safe 0
+      }
+    }
+    if {$safe} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 set before [list [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 set swapped_cells [vt_swap_setup $::env(FINISH_SETUP_TARGET) $::env(FINISH_HOLD_KEEP)]
 puts [format "%d cells swapped to SLVT: setup WNS %.1f -> %.1f ps at SS, hold WNS %.1f -> %.1f ps at FF" \
   $swapped_cells [lindex $before 0] [worst_slack -max -corner ss] [lindex $before 1] [worst_slack -min -corner ff]]
+set limit_misses [llength [limit_pins]]
+set limit_swaps [vt_swap_limits $::env(FINISH_HOLD_KEEP)]
+puts [format "%d slew or capacitance misses, %d drivers swapped to SLVT, %d misses left" \
+  $limit_misses $limit_swaps [llength [limit_pins]]]
+incr swapped_cells $limit_swaps
 if {$swapped_cells > 0} {
   write_db $build/6_final.odb
   write_def $build/6_final.def
