@@ -98,4 +98,11 @@ F6       both, flat   sign-off views  +3.7      0.0        +1.4      n/a        
 H3       both, views  hand-off check  n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms5.rst``
 ST12     mxu_tile     release PASS    +1.3      0.0        +4.7      n/a        0      4,770         ``release_ms5.rst``
 SC8      mxu_cluster  release PASS    +8.7      0.0        +2.2      n/a        0      387 x 421 um  ``release_ms5.rst``
+MS6      both         stopped, ECO    n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms7.rst``
+ST13     mxu_tile     sign-off FAIL   -4.1      -4.1       +3.3      n/a        0      4,770         ``release_ms7.rst``
+MS7      both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms7.rst``
+ST14     mxu_tile     sign-off PASS   +5.8      0.0        +3.3      n/a        0      4,770         ``release_ms7.rst``
+ST15     mxu_tile     release PASS    +5.8      0.0        +3.3      n/a        0      4,770         ``release_ms7.rst``
+C16      mxu_cluster  routed, finish  +6.8      0.0        +3.0      0          0      387 x 421 um  ``release_ms7.rst``
+SC10     mxu_cluster  sign-off FAIL   +5.2      0.0        +3.2      n/a        0      387 x 421 um  ``release_ms7.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================
