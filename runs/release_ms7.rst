@@ -139,6 +139,23 @@ trial was stopped. The
 clock-pin slew needs the route from the guides to keep the wires of the
 clock nets, or the pass to mend their drivers. Neither was done here.
 
+Flat timing (run F7, ``make check-flat`` within MS7's own checks, on
+SC10's netlists and parasitics with each tile by its instance) passed at
+SS in both modes (setup +5.2 ps, hold +21.3 ps, insertion 571.8 ps, skew
+79.9 ps) and failed hold at FF in function mode::
+
+    FAIL  flat timing FF func: setup 203.6 ps, hold -2.1 ps, insertion 430.1 ps,
+          skew 70.8 ps, 1 failed
+
+The worst paths run from a tile's accumulator chain output
+(``u_tile_r3_c2/u_scale_accumulate.chain_out[78]_reg``) into a head bank
+of the result drain (``u_result_drain.g_head[0].group[334]_reg``), the
+path that was thinnest in release 1.0 too (+1.4 ps flat in F6). SC10,
+which times the tiles by their views, read no hold slack below +3.2 ps,
+so flat timing reads at least 5.3 ps less than the views on this path,
+where F6 and SC7 were 0.8 ps apart at their worst. The ECO's hold margin
+of 5 ps on the views does not cover that gap.
+
 5 Repeatability
 ===============
 
