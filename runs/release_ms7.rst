@@ -38,7 +38,8 @@ held 38 GB, to leave the memory to MS7. Up to that point each of its
 stage reports read as MS7's below.
 
 Run MS7 started at 06:55 from ``02b038d`` and ran through without a stop
-or a change. Its tile is MS6's with the five swapped cells and nothing
+or a change in 339 minutes. It ended with ``make signoff: failed steps:
+signoff-cluster own-checks`` (section 4). Its tile is MS6's with the five swapped cells and nothing
 else changed (the final DEFs differ in those five lines only).
 
 2 Steps and wall times
@@ -60,7 +61,13 @@ Cluster flow (C16), twelve         08:12 to 11:04         setup +6.8 ps at SS, h
 threads                                                   (section 3)
 Cluster sign-off (SC10), eight     11:04 to 11:51         SIGNOFF FAIL: 26 passed, clocks and
 cores                                                     electrical failed (section 4)
-Own checks, eight threads          from 11:51             still running when this record was written
+Own checks, eight threads          11:51 to 12:29         every one passed but flat timing at FF,
+                                                          which missed hold by 2.1 ps in both modes
+                                                          (F7, section 4); scan 123 and 7 chains,
+                                                          SLVT 1.7% (734 of 43,950) and 3.5%, gated
+                                                          100%, channels 10.368 to 10.800 um,
+                                                          status handshake passed
+Own checks' bad inputs             12:29 to 12:39         every bad input rejected
 Release run, cluster (SC11), four  11:04 to 11:13         stopped at 11:13 beside SC10, when the
 cores                                                     two runs held 40 GB of the 47
 ``make handoff`` (H4), four        11:04 to 11:34         stopped at 11:34 once SC10 had failed; its
@@ -109,8 +116,8 @@ setup against the check pass (+10.5 ps to -55.6 ps). The finish's swap
 took it back to +6.8 ps. Neither the detailed route nor any ECO pass
 met a pin without an access point.
 
-4 Cluster sign-off
-==================
+4 Cluster sign-off and flat timing
+==================================
 
 SC10 read setup +5.2 ps at SS and hold +3.2 ps at FF, DRC, LVS and
 routing clean, a static drop of 1.24% and 140.9 mW, with 43,950 placed
@@ -142,9 +149,11 @@ clock nets, or the pass to mend their drivers. Neither was done here.
 Flat timing (run F7, ``make check-flat`` within MS7's own checks, on
 SC10's netlists and parasitics with each tile by its instance) passed at
 SS in both modes (setup +5.2 ps, hold +21.3 ps, insertion 571.8 ps, skew
-79.9 ps) and failed hold at FF in function mode::
+79.9 ps) and failed hold at FF in both modes::
 
     FAIL  flat timing FF func: setup 203.6 ps, hold -2.1 ps, insertion 430.1 ps,
+          skew 70.8 ps, 1 failed
+    FAIL  flat timing FF shift: setup 539.4 ps, hold -2.1 ps, insertion 430.1 ps,
           skew 70.8 ps, 1 failed
 
 The worst paths run from a tile's accumulator chain output
