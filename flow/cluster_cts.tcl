@@ -285,11 +285,18 @@ legalize $displacement
 
 # Tree leaves built without -repair_clock_nets reached 105 ps at TT on
 # the routed cluster of run SC1 against 60 ps. A leaf above CTS_LEAF_SLEW
-# at SS on the placement estimate is halved, up to three times.
+# at SS on the placement estimate is halved, up to CTS_LEAF_ROUNDS times.
+# Each halving keeps the half nearest the driver, so a leaf whose driver
+# stands away from its registers needs more rounds than its size alone
+# would: in MS7 the leaf of the south strip's tap went from 29 registers
+# to 3 in three rounds, and those 3, the compute reset pipeline at the
+# west edge, stayed 96 um from their driver, which the routed cluster of
+# run SC10 read at 86.4 ps at TT on their clock pins. Two more rounds
+# would have given them a driver of their own.
 source flow/clock_leaves.tcl
 estimate_parasitics -placement
 set split_lines {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(CTS_LEAF_ROUNDS)} {incr round} {
   set lines [split_clock_leaves $::env(CTS_LEAF_SLEW) clock_leaf_split_$round]
   if {[llength $lines] == 0} {
     break

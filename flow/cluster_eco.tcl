@@ -41,6 +41,10 @@ foreach corner {ss ff} {
 }
 set ::clock_tree_built 1
 read_constraints [expr {$pass eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+# The tile views' early side (flow/cluster_views.tcl), so that hold is
+# judged and repaired as flat timing finds it at the tiles' outputs; the
+# FF view's factor serves both corners
+source $::env(TILE_EARLY_SDC)
 
 proc slew_misses {} {
   utl::teeStringBegin

@@ -41,6 +41,24 @@ set counts [cell_counts]
 lappend lines [format "%-34s %10d" "SLVT cells" [dict get $counts SLVT]]
 lappend lines [format "%-34s %10d" "cells swapped to SLVT at finish" $swapped_cells]
 lappend lines [format "%-34s %10.1f ps" "setup WNS at SS before the swap" $before]
+
+# The worst slew at a register's clock pin, at the slowest corner loaded
+# (sign-off bounds it at TT)
+set clock_pin_slew 0.0
+set clock_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $clock_pin_slew} {
+    set clock_pin_slew $slew
+    set clock_pin [get_full_name $pin]
+  }
+}
+lappend lines [format "%-34s %10.1f ps at %s" "register clock-pin slew, worst" $clock_pin_slew $clock_pin]
+
+# Hold with the tile views' early side, as the ECO passes judge it
+# (flow/cluster_views.tcl); the lines above read the views as sign-off does
+source $::env(TILE_EARLY_SDC)
+lappend lines [format "%-34s %10.1f ps" "hold WNS at FF, views' early side" [worst_slack -min -corner ff]]
 set summary [join $lines \n]
 set report [open $reports/6_final_summary.txt w]
 puts $report $summary

@@ -153,3 +153,18 @@ set file [open $output w]
 puts -nonewline $file [join $out \n]
 close $file
 puts "max_transition $limit on $count input pins of $output"
+
+# The view's early side (flow/view_derate.tcl): its clock-to-output arcs
+# come from the late analysis, while flat timing takes the early arrival
+# from the early one. Flat timing F7 of MS7 read hold at FF 2.1 ps below
+# zero from u_tile_r3_c2's chain outputs into the result drain's head
+# bank, where the cluster's sign-off on these views read +3.2 ps; with
+# this fragment sourced, the same views read -5.8 ps there. The cluster's
+# ECO passes source it, so that their hold repair covers what flat
+# timing finds; sign-off reads the views as written. The searches come
+# after the view is written (see flow/tile_handoff_view.tcl).
+source flow/view_derate.tcl
+lassign $::env(VIEW_DERATE) early late
+lassign [early_factor [file rootname $output]_early.tsv $early $late] factor pin
+write_early_fragment [file rootname $output]_early.sdc mxu_tile $factor $pin $early $source
+puts [format "early factor %.5f at %s" $factor $pin]
