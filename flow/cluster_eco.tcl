@@ -352,7 +352,17 @@ if {[worst_slack -max -corner ss] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
 unset_dont_use $::env(HOLD_CELLS)
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+# Hold is repaired to ECO_HOLD_MARGIN plus what the pass's own route from
+# the guides moves it by. In run E1 (the function pass on MS7's detailed
+# route, with the tile views' early side) the repair left hold at FF at
+# +5.0 ps with 65 hold buffers, and the route from the guides then read
+# +0.1 ps at u_result_drain.g_head[2].group[326]_reg/D, below
+# ECO_ACCEPT_HOLD, so that the check pass would have repaired and routed
+# the whole cluster once more. A path from a tile's output into a head
+# bank of the result drain has hardly a cell of its own (in flat timing
+# F7, the tile's output buffer alone), so its wires set much of its hold.
+set route_hold_shift 5.0
+if {[catch {repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $route_hold_shift}] \
               -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
