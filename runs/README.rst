@@ -105,4 +105,14 @@ ST14     mxu_tile     sign-off PASS   +5.8      0.0        +3.3      n/a        
 ST15     mxu_tile     release PASS    +5.8      0.0        +3.3      n/a        0      4,770         ``release_ms7.rst``
 C16      mxu_cluster  routed, finish  +6.8      0.0        +3.0      0          0      387 x 421 um  ``release_ms7.rst``
 SC10     mxu_cluster  sign-off FAIL   +5.2      0.0        +3.2      n/a        0      387 x 421 um  ``release_ms7.rst``
+F7       both, flat   sign-off views  +5.2      0.0        -2.1      n/a        n/a    n/a           ``release_ms7.rst``
+E1       mxu_cluster  ECO trial       +34.4     0.0        +5.0      n/a        0      387 x 421 um  ``release_ms8.rst``
+E2       mxu_cluster  ECO trial       +39.2     0.0        +10.0     n/a        n/a    387 x 421 um  ``release_ms8.rst``
+MS8      both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms8.rst``
+ST16     mxu_tile     sign-off PASS   +6.6      0.0        +4.7      n/a        0      4,770         ``release_ms8.rst``
+ST17     mxu_tile     release PASS    +6.6      0.0        +4.7      n/a        0      4,770         ``release_ms8.rst``
+C17      mxu_cluster  routed, finish  +19.8     0.0        +4.4      0          0      387 x 421 um  ``release_ms8.rst``
+SC12     mxu_cluster  sign-off FAIL   +19.3     0.0        +4.4      n/a        1      387 x 421 um  ``release_ms8.rst``
+LR1      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
+LR2      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================
