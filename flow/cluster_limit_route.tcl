@@ -16,7 +16,7 @@
 #
 # The flow does not call this stage yet: on copies of MS8's finished
 # cluster its route stopped on a pin without access (DRT-1231) on a net
-# that it had not touched (runs LR1 and LR2, runs/release_ms8.rst). Run by
+# that it had not touched (runs LR1 to LR3, runs/release_ms8.rst). Run by
 # hand, it takes the environment of the finish (CLUSTER_LAYOUT_ENV).
 
 source flow/load.tcl

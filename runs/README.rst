@@ -115,4 +115,6 @@ C17      mxu_cluster  routed, finish  +19.8     0.0        +4.4      0          
 SC12     mxu_cluster  sign-off FAIL   +19.3     0.0        +4.4      n/a        1      387 x 421 um  ``release_ms8.rst``
 LR1      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
 LR2      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
+LR3      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
+F8       both, flat   sign-off views  +9.0      0.0        +4.4      n/a        n/a    n/a           ``release_ms8.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -100,7 +100,13 @@ Cluster flow (C17), twelve         14:23 to 17:47         setup +19.8 ps at SS, 
 threads                                                   one slew miss (section 4)
 Cluster sign-off (SC12), eight     17:47 to 18:26         SIGNOFF FAIL: 24 passed; routing, drc and
 cores                                                     clocks failed, electrical open (section 5)
-Own checks, eight threads          18:26 to (running)     running when this record was written
+Own checks, eight threads          18:26 to 19:00         every one passed (section 7): flat timing
+                                                          F8 at SS and FF in both modes, scan 123 and
+                                                          7 chains, reset X-check, status handshake,
+                                                          SLVT 1.6% (710 of 43,644) and 3.5%, gated
+                                                          100%, channels 10.368 to 10.800 um,
+                                                          handshake outputs
+Own checks' bad inputs             19:00 to 19:09         every bad input rejected
 =================================  =====================  ==============================================
 
 The release run of the cluster and ``make handoff`` were not run on
@@ -199,7 +205,50 @@ LR1    the stage with the fill in place                    stopped after 13 min:
                                                            without access, on a net not touched
 LR2    the fill taken out before the route and put back    stopped at the same pin after 13 min
        after it
-LR3    as LR2, and on DRT-1231 the wires of that cell's    running when this record was written
+LR3    as LR2, and on DRT-1231 the wires of that cell's    DRT-1231 at that pin, then at
+                                                           ``g_wgt[3].u_wgt_ingress.g_slot[0].beat[192]_reg/SE``;
+                                                           the third call stood at 590 violations in
+                                                           its first optimization pass and was stopped
        nets and of the small nets within 2 um taken up
        and the route called again
 =====  ==================================================  ==========================================
+
+Every stop was at the scan enable pin of a weight ingress register in
+``g_wgt[3]``, none on the routed net. The next attempt is a buffer at
+the tile's pin for the far load, placed before the fill and routed with
+the ECO's last pass, where the route from the guides has met no pin
+without access in MS6 to MS8.
+
+7 Own checks and flat timing
+============================
+
+``make check-own`` passed every check on MS8's layout, and ``make
+check-own-bad`` rejected every bad input. Flat timing (run F8, on SC12's
+netlists and parasitics with each tile by its instance)::
+
+    PASS  flat timing SS func: setup 9.0 ps, hold 21.5 ps, insertion 587.1 ps, skew 89.9 ps
+    PASS  flat timing SS shift: setup 258.1 ps, hold 21.5 ps, insertion 587.1 ps, skew 89.9 ps
+    PASS  flat timing FF func: setup 198.5 ps, hold 4.4 ps, insertion 446.0 ps, skew 79.0 ps
+    PASS  flat timing FF shift: setup 538.3 ps, hold 4.4 ps, insertion 446.0 ps, skew 79.0 ps
+
+Hold at FF is +4.4 ps flat, as SC12 read it with the views, where F7
+read -2.1 ps against SC10's +3.2 ps: the ECO's repair with the views'
+early side closed the gap at the drain's head banks. Clock insertion,
+587.1 ps at ``u_reset.u_compute_sync.stage1_reg/CLK`` against 595 ps,
+and skew, 89.9 ps against 100 ps, are met with less room than in F7
+(571.8 ps, 79.9 ps). Flat setup at SS reads 10.3 ps below SC12's.
+
+8 Open
+======
+
+- The cluster's slew miss at a tile's output and the M3 corner-spacing
+  break (``signoff/pending``); with them the cluster's release run and
+  ``make handoff`` of the mended status path, which were not run on
+  MS8. The integration guide's figures are still those of release 1.0.
+- The ECO's repair_design reads no routed wire in its session
+  (EST-0027), so each route from the guides leaves slew misses that the
+  next pass or the finish must mend (21 after MS8's function pass).
+- The shift pass's route from the guides still follows the function
+  mode's check: in MS8 it moved setup from +6.5 ps to +19.8 ps and left
+  the two items above, which no later pass checks before sign-off but
+  the finish's report.
