@@ -442,9 +442,10 @@ ended                                       ``JOB_DONE`` = ``JOB_WRITTEN`` = its
 A host therefore compares ``JOB_WRITTEN`` with the number of its last
 start after a ring reset. Where ``JOB_WRITTEN`` shows a number other
 than that one and other than 0, the start was lost before it ran and may
-be written again. Where both numbers read 0, the compute domain has been reset since
-the start, and its outcome is not known from ``STATUS``: the host checks
-the results it holds before it writes the start again.
+be written again. Where both numbers read 0, the start was lost while
+pending or the compute domain has been reset since it, and its outcome
+is not known from ``STATUS``: the host checks the results it holds
+before it writes the start again.
 
 8 Requests that meet on one resource
 =====================================
