@@ -377,36 +377,49 @@ if {[worst_slack -max -corner ss] < $::env(ECO_SETUP_MARGIN)} {
 lappend lines [timing_line "repaired"]
 
 # Only new and resized cells move in legalization, each with a site clear
-# on both sides (DRT-1231 beside routed flip-flops in the tile's ECO)
-set locked {}
-set moving {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {![$inst isFixed]} {
-    lappend moving [$inst getName]
+# on both sides (DRT-1231 beside routed flip-flops in the tile's ECO).
+# Cells named in the dict before, as they were, stay where they are.
+proc legalize_changed {before} {
+  set locked {}
+  set moving {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {![$inst isFixed]} {
+      lappend moving [$inst getName]
+    }
+  }
+  into_nearby_regions 2.0
+  join_regions
+  # Cells of a region go without the padding: the legalizer crashed on a
+  # padded region cell beside the gaps of the drain's region (signal 11 in
+  # dpl::PlacementDRC::checkPadding, first ECO of run C10)
+  set moving [lmap name $moving {
+    set inst [$::block findInst $name]
+    expr {[$inst getGroup] eq "NULL" ? $name : [continue]}
+  }]
+  if {[llength $moving] > 0} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  }
+  legalize $::displacement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-into_nearby_regions 2.0
-join_regions
-# Cells of a region go without the padding: the legalizer crashed on a
-# padded region cell beside the gaps of the drain's region (signal 11 in
-# dpl::PlacementDRC::checkPadding, first ECO of run C10)
-set moving [lmap name $moving {
-  set inst [$block findInst $name]
-  expr {[$inst getGroup] eq "NULL" ? $name : [continue]}
-}]
-if {[llength $moving] > 0} {
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
-legalize $displacement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+
+legalize_changed $before
 
 # ---------------------------------------------------------------
 # Wires routed again
@@ -480,6 +493,56 @@ dict for {name net} $marked {
 }
 lappend lines [format "%d cells added or changed, %d nets routed again" $cells [dict size $destroyed]]
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion.rpt
+
+# ---------------------------------------------------------------
+# Slew and load on the global route's wires
+# ---------------------------------------------------------------
+
+# repair_design above reads no wire: the extracted SPEF is no estimate to
+# it, and it falls back on wire-load models (EST-0027). A net that the
+# global route takes round a crowded place thus keeps a slew that no pass
+# sees to. In MS8 the function pass put hold buffer hold31703 on
+# drain_chain[158], from u_tile_r3_c2/drain_out[30] to three head banks
+# of the result drain; the global route of each later pass took the net
+# 270 um round by y = 112 um, above the crowded south strip, and the
+# detailed route followed: 38.6 fF of wire and 358 ps of slew at SS
+# against 320 ps at g_head[1].group[286]_reg/D, from the check pass's
+# input to sign-off SC12. A tile's output can be neither resized nor
+# swapped, and the repair, blind to the wire, left it. Here each pass
+# reads the parasitics of its own global route and repairs slew and load
+# on them, with ECO_GRT_SLEW_MARGIN for what the detailed route adds,
+# then routes the new cells' nets in the global route once more.
+estimate_parasitics -global_routing
+annotate_spine $spine_nets
+lappend lines [timing_line "global route"]
+set before_grt [cell_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_GRT_SLEW_MARGIN) -cap_margin $::env(ECO_GRT_SLEW_MARGIN) -verbose
+# The nets of a new or resized cell lose their wires, for a pass that
+# routes only the nets it changed
+set grt_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_grt $name] && [lindex [dict get $before_grt $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr grt_cells
+  foreach net [small_nets_of $inst] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set destroyed [$net getName] 1
+    }
+  }
+}
+if {$grt_cells > 0} {
+  legalize_changed $before_grt
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion_repair.rpt
+estimate_parasitics -global_routing
+annotate_spine $spine_nets
+lappend lines [format "global route's wires: %d cells added or resized for slew and load" $grt_cells] \
+  [timing_line "wires mended"]
+puts [join [lrange $lines end-2 end] \n]
 spine_nets_back $spine_nets
 
 # Every signal wire but the spine's, for a detailed route from the
