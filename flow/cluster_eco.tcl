@@ -508,16 +508,99 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # detailed route followed: 38.6 fF of wire and 358 ps of slew at SS
 # against 320 ps at g_head[1].group[286]_reg/D, from the check pass's
 # input to sign-off SC12. A tile's output can be neither resized nor
-# swapped, and the repair, blind to the wire, left it. Here each pass
-# reads the parasitics of its own global route and repairs slew and load
-# on them, with ECO_GRT_SLEW_MARGIN for what the detailed route adds,
-# then routes the new cells' nets in the global route once more.
+# swapped, and the repair, blind to the wire, left it.
+#
+# Here each pass reads the parasitics of its own global route and finds
+# the pins whose slew on them comes within ECO_GRT_SLEW_MARGIN per cent
+# of the limit, for what the detailed route adds. The driver of each
+# takes its SLVT twin in place where it has one; a tile's output, or a
+# cell that has none, gets a buffer beside it that drives the net. The
+# new cells are legalized alone and their nets routed in the global route
+# once more. repair_design is not called on these wires: on MS8's
+# function pass it stopped on a scan enable net whose global route it
+# could not follow (RSZ-0074, net18710, 38 scan enable pins in weight
+# ingress 0; trial E9).
+proc grt_limit_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
 estimate_parasitics -global_routing
 annotate_spine $spine_nets
 lappend lines [timing_line "global route"]
+set grt_limit [expr {320.0 * (100 - $::env(ECO_GRT_SLEW_MARGIN)) / 100.0}]
+set_max_transition $grt_limit [current_design]
 set before_grt [cell_snapshot]
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_GRT_SLEW_MARGIN) -cap_margin $::env(ECO_GRT_SLEW_MARGIN) -verbose
+set mended [dict create]
+set grt_swapped 0
+set grt_buffers 0
+set grt_clock 0
+set unread {}
+foreach name [grt_limit_pins] {
+  # An instance name holds escaped brackets, a tile's bus pin plain ones
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pins] != 1} {
+    set pins [get_pins -quiet $name]
+  }
+  if {[llength $pins] != 1} {
+    lappend unread $name
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
+  if {[dict exists $mended [$net getName]] || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} {
+    continue
+  }
+  dict set mended [$net getName] 1
+  # The clock tree is the tree stage's: a net with a clock pin on it is
+  # counted and left
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock || [$net getSigType] eq "CLOCK"} {
+    incr grt_clock
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    # A net from an input port, which has a buffer at its pin
+    continue
+  }
+  set inst [$driver getInst]
+  set from [[$inst getMaster] getName]
+  if {![$inst isBlock] && [regsub {_ASAP7_75t_(L|R)$} $from _ASAP7_75t_SL to]
+      && [set master [[ord::get_db] findMaster $to]] ne "NULL"} {
+    $inst swapMaster $master
+    incr grt_swapped
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  if {[$inst isBlock]} {
+    # Beside the tile, 1 um out from the edge nearest its pin
+    set box [$inst getBBox]
+    set edges [lsort -real -index 0 [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 1000}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1000}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 1000}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 1000}]]]]
+    lassign [lindex $edges 0] distance x y
+  }
+  $net setDoNotTouch 0
+  insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name limit_buffer_[incr grt_buffers]
+}
+set_max_transition 320 [current_design]
 # The nets of a new or resized cell lose their wires, for a pass that
 # routes only the nets it changed
 set grt_cells 0
@@ -534,15 +617,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$grt_cells > 0} {
+if {$grt_buffers > 0} {
   legalize_changed $before_grt
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_eco_${pass}_congestion_limits.rpt
 estimate_parasitics -global_routing
 annotate_spine $spine_nets
-lappend lines [format "global route's wires: %d cells added or resized for slew and load" $grt_cells] \
-  [timing_line "wires mended"]
-puts [join [lrange $lines end-2 end] \n]
+lappend lines [format "global route's wires: %d nets over %.0f ps of slew, %d of the clock tree left, %d drivers swapped to SLVT, %d buffers" \
+  [dict size $mended] $grt_limit $grt_clock $grt_swapped $grt_buffers] [timing_line "wires mended"]
+if {[llength $unread] > 0} {
+  lappend lines "global route's wires: slew misses at pins not found by name, left: [join $unread { }]"
+}
+puts [join [lrange $lines end-3 end] \n]
 spine_nets_back $spine_nets
 
 # Every signal wire but the spine's, for a detailed route from the
