@@ -411,7 +411,7 @@ $(CLUSTER_STAMPS)/drt.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_drt.tcl,$(CLUSTER_DRT_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/eco.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl flow/cluster_wide_wires.tcl $(CLUSTER_SDC_FILES) $(TILE_EARLY_SDC),$(CLUSTER_ECO_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl flow/cluster_wide_wires.tcl flow/split_pin_wires.tcl flow/split_pin_wires.py $(CLUSTER_SDC_FILES) $(TILE_EARLY_SDC),$(CLUSTER_ECO_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_finish.tcl flow/final_timing.tcl flow/cluster_final_report.tcl $(CLUSTER_SDC_FILES) $(TILE_EARLY_SDC),$(CLUSTER_FINISH_VARS) $(KIT_VARS))

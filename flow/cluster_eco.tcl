@@ -13,6 +13,7 @@ source flow/load.tcl
 source flow/cluster_regions.tcl
 source flow/cluster_spine_rc.tcl
 source flow/cluster_wide_wires.tcl
+source flow/split_pin_wires.tcl
 
 set pass   $::env(ECO_PASS)
 set input  $build/$::env(ECO_IN)
@@ -656,6 +657,12 @@ proc destroy_all_wires {} {
 if {$pass in $::env(ECO_FULL_REROUTE)} {
   set count [destroy_all_wires]
   lappend lines "full reroute: the wires of $count nets taken up, the spine's kept"
+  puts [lindex $lines end]
+} else {
+  # A route that keeps wires cannot start from a wire split on a GCell
+  # line over its own pin (flow/split_pin_wires.py)
+  set split [split_pin_nets $build/5_4_eco_${pass}_wires.def]
+  lappend lines [format "%d nets with a wire split on a GCell line over their own pin routed again" [llength $split]]
   puts [lindex $lines end]
 }
 

@@ -22,6 +22,7 @@
 source flow/load.tcl
 source flow/cluster_spine_rc.tcl
 source flow/cluster_wide_wires.tcl
+source flow/split_pin_wires.tcl
 
 read_corners {ss ff}
 read_db $build/6_final.odb
@@ -101,6 +102,14 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -allow_congestion
 spine_nets_back $spine_nets
+
+# Nets whose kept wire ends on a GCell line over one of its own pins lose
+# their wires too (flow/split_pin_wires.py): the router's first pass
+# stops on such a pin (DRT-1231), as LR1 to LR3 did
+set split [split_pin_nets $build/6_limit_route_wires.def]
+lappend lines [format "%d nets with a wire split on a GCell line over their own pin routed again: %s" \
+  [llength $split] [join $split " "]]
+puts [lindex $lines end]
 
 wide_patches_add
 # A pin without access stops the router (DRT-1231) on a net that was not
