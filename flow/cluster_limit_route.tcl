@@ -1,28 +1,30 @@
 # ---------------------------------------------------------------
-# cluster_limit_route.tcl : nets that a tile drives past a limit, routed again
+# cluster_limit_route.tcl : the last limit misses of the finished cluster
 # ---------------------------------------------------------------
 
 # The finish mends a slew or capacitance miss by the driver's SLVT twin
-# (flow/final_timing.tcl), which cannot serve a net that a tile drives. In
-# MS8 the ECO's last route from the guides gave drain_chain[158], from
-# u_tile_r3_c2/drain_out[30] to a head bank of the result drain, 38.6 fF
-# of wire for about 55 um between its pins, and its far load read
-# 361.2 ps at SS against 320 ps. This stage reads the finished cluster
-# with its extracted wires, takes up the wires of every net that a tile
-# drives past a limit, routes those nets again from a new global route
-# with every other wire kept, and extracts the cluster again. It changes
-# no cell, so the netlist stays as the finish wrote it. Without such a
-# net it writes nothing.
+# in place (flow/final_timing.tcl), which cannot serve a net that a tile
+# drives, nor a driver that is SLVT already. In MS8 the ECO's last route
+# gave drain_chain[158], from u_tile_r3_c2/drain_out[30] to a head bank
+# of the result drain, 38.6 fF of wire, and its far load read 361.2 ps at
+# SS against 320 ps. This stage reads the finished cluster with its
+# extracted wires; for each net still over a limit it puts a buffer
+# beside the driver (1 um out from the tile's edge nearest a tile's pin),
+# legalizes the new cells alone with the fill taken out, routes the
+# buffered nets again from an incremental global route with every other
+# wire kept, puts the fill back and extracts again. Without such a net
+# it writes nothing.
 #
-# The flow does not call this stage yet: on copies of MS8's finished
-# cluster its route stopped on a pin without access (DRT-1231) on a net
-# that it had not touched (runs LR1 to LR3, runs/release_ms8.rst). Run by
-# hand, it takes the environment of the finish (CLUSTER_LAYOUT_ENV).
+# A route that keeps wires stopped on pins without access (DRT-1231) in
+# runs LR1 to LR3 on copies of MS8's finished cluster; the wires split on
+# a GCell line over their own pin are now taken up first
+# (flow/split_pin_wires.tcl, runs/eco_limits_e10.rst).
 
 source flow/load.tcl
 source flow/cluster_spine_rc.tcl
 source flow/cluster_wide_wires.tcl
 source flow/split_pin_wires.tcl
+source flow/cluster_regions.tcl
 
 read_corners {ss ff}
 read_db $build/6_final.odb
@@ -50,19 +52,35 @@ proc limit_miss_pins {} {
 
 set misses [limit_miss_pins]
 set nets [dict create]
+set clock 0
 foreach name $misses {
+  # An instance name holds escaped brackets, a tile's bus pin plain ones
   set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pins] != 1} {
+    set pins [get_pins -quiet $name]
+  }
   if {[llength $pins] != 1} {
     utl::error FLW 130 "limit miss at $name names no single pin"
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [[$driver getInst] isBlock]} {
+  set on_clock [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock || [$net getNonDefaultRule] ne "NULL"} {
+    incr clock
+  } elseif {$driver ne "NULL"} {
     dict set nets [$net getName] $net
   }
 }
-set lines [list [format "%d pins over a slew or capacitance limit, %d nets driven by a tile among them" \
-  [llength $misses] [dict size $nets]]]
+set lines [list [format "%d pins over a slew or capacitance limit, on %d nets with a cell or tile driver; %d on the clock tree, left to it" \
+  [llength $misses] [dict size $nets] $clock]]
+if {$clock > 0} {
+  utl::warn FLW 133 "a limit miss on the clock tree is left to sign-off: [join $misses { }]"
+}
 
 if {[dict size $nets] == 0} {
   lappend lines "nothing routed again"
@@ -87,6 +105,49 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # net that was not touched), as incremental routes have before
 remove_fillers
 
+# A buffer beside each driver takes the net's loads
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set buffers 0
+set buffered {}
+dict for {name net} $nets {
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  lassign [$driver getAvgXY] found x y
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    set edges [lsort -real -index 0 [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 1000}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1000}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 1000}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 1000}]]]]
+    lassign [lindex $edges 0] distance x y
+  }
+  $net setDoNotTouch 0
+  set buffer limit_route_buffer_[incr buffers]
+  insert_buffer -net $name -buffer_cell $::env(ECO_PORT_BUFFER) \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer
+  lappend buffered [$block findInst $buffer]
+}
+# Only the new buffers move, each with a site clear on both sides
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+into_nearby_regions 2.0
+join_regions
+set_placement_padding -instances [get_cells [lmap inst $buffered {$inst getName}]] -left 1 -right 1
+legalize {1000 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lappend lines [format "%d buffers put in and legalized" $buffers]
+
 # As in the ECO: a global route of the whole cluster with the spine out
 # of it, then only the named nets lose their wires
 set spine_nets [spine_nets_aside]
@@ -94,12 +155,15 @@ utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS)
 utl::teeStringEnd
 global_route -start_incremental
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach inst $buffered {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  lappend lines "routed again: $name"
 }
+lappend lines "routed again: [join [dict keys $nets] { }] and the buffers' outputs"
 global_route -end_incremental -allow_congestion
 spine_nets_back $spine_nets
 
@@ -112,49 +176,10 @@ lappend lines [format "%d nets with a wire split on a GCell line over their own 
 puts [lindex $lines end]
 
 wide_patches_add
-# A pin without access stops the router (DRT-1231) on a net that was not
-# touched, as in the ECO's incremental routes: the wires of every net of
-# that cell, large ones too, and of the small nets within 2 um of it are
-# taken up, and the route is called again, three times at most
-set tries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/6_limit_route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
-  set output_text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output_text -> name] || [incr tries] > 3} {
-    error $message
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set box [$inst getBBox]
-  set reach [ord::microns_to_dbu 2.0]
-  set count 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
-          || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
-        continue
-      }
-      if {$other eq $inst || [llength [$net getITerms]] <= 50} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  lappend lines "pin without access on $name, try $tries: $count nets routed again"
-  puts [lindex $lines end]
-}
+# A stop on a pin without access is the stage's failure: the split wires
+# above were the cause of every such stop read so far, and LR3's retries
+# with more wires taken up ended at 590 markers
+detailed_route -output_drc $reports/6_limit_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 if {![file exists $reports/6_limit_route_drc.rpt]} {
   utl::error FLW 131 "the router wrote no marker report"
 }
@@ -173,6 +198,15 @@ check_placement -verbose
 # Written ahead of the extraction, which would drop the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
