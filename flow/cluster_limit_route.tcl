@@ -82,7 +82,22 @@ if {$clock > 0} {
   utl::warn FLW 133 "a limit miss on the clock tree is left to sign-off: [join $misses { }]"
 }
 
-if {[dict size $nets] == 0} {
+# Nets named in LIMIT_ROUTE_NETS (empty in the flow) are routed again as
+# well, without a buffer: the nets of a spacing break that sign-off
+# reports and the router did not, for a run of this stage by hand
+set named [dict create]
+foreach name [expr {[info exists ::env(LIMIT_ROUTE_NETS)] ? $::env(LIMIT_ROUTE_NETS) : ""}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 134 "LIMIT_ROUTE_NETS names $name, which is no net of the block"
+  }
+  dict set named $name $net
+}
+if {[dict size $named] > 0} {
+  lappend lines "named to be routed again: [join [dict keys $named] { }]"
+}
+
+if {[dict size $nets] == 0 && [dict size $named] == 0} {
   lappend lines "nothing routed again"
   set report [open $reports/6_limit_route_summary.txt w]
   puts $report [join $lines \n]
@@ -139,10 +154,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-into_nearby_regions 2.0
-join_regions
-set_placement_padding -instances [get_cells [lmap inst $buffered {$inst getName}]] -left 1 -right 1
-legalize {1000 200}
+if {$buffers > 0} {
+  into_nearby_regions 2.0
+  join_regions
+  set_placement_padding -instances [get_cells [lmap inst $buffered {$inst getName}]] -left 1 -right 1
+  legalize {1000 200}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -163,7 +180,12 @@ foreach inst $buffered {
     }
   }
 }
-lappend lines "routed again: [join [dict keys $nets] { }] and the buffers' outputs"
+dict for {name net} $named {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+lappend lines "routed again: [join [concat [dict keys $nets] [dict keys $named]] { }] and the buffers' outputs"
 global_route -end_incremental -allow_congestion
 spine_nets_back $spine_nets
 
