@@ -749,6 +749,57 @@ if {$violations > 0 && !$full_retry} {
   lappend lines "detailed route: $violations violations"
 }
 
+# A route from the guides that ends its schedule with a few markers gets
+# a second route in the same session, of the nets at the markers alone,
+# with every other wire kept. Run E10's shift pass ended at one M3
+# spacing marker between VSS and net18694 after 41,240 nets were routed
+# from the guides. The wires split on a GCell line over their own pin go
+# too, or the router stops on a pin without access (DRT-1231,
+# flow/split_pin_wires.tcl).
+proc marker_nets {rpt} {
+  set nets [dict create]
+  set file [open $rpt]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      set found {}
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set found [list [$::block findNet [string map {\\ {}} $name]]]
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$::block findInst [string map {\\ {}} $name]]
+        if {$inst ne "NULL"} {
+          set found [lmap iterm [$inst getITerms] {$iterm getNet}]
+        }
+      }
+      foreach net $found {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && [$net getNonDefaultRule] eq "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+if {$violations > 0 && $violations <= $::env(DRT_MARKER_LIMIT) && $full_retry} {
+  set nets [marker_nets $reports/5_4_eco_${pass}_drc.rpt]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set split [split_pin_nets $build/5_4_eco_${pass}_wires.def]
+  lappend lines [format "second route of the nets at the markers: %s, and %d nets split over their own pin" \
+    [join [dict keys $nets] { }] [llength $split]]
+  puts [lindex $lines end]
+  detailed_route -output_drc $reports/5_4_eco_${pass}_drc.rpt -drc_report_iter_step 1 -verbose 1
+  set violations [marker_count $reports/5_4_eco_${pass}_drc.rpt]
+  lappend lines "detailed route: $violations violations"
+}
+
 # Written ahead of any extraction, which would drop the router's patches
 write_db $output
 
