@@ -117,4 +117,9 @@ LR1      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        
 LR2      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
 LR3      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms8.rst``
 F8       both, flat   sign-off views  +9.0      0.0        +4.4      n/a        n/a    n/a           ``release_ms8.rst``
+E9       mxu_cluster  stopped, ECO    n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``eco_limits_e10.rst``
+T9       mxu_cluster  ECO trial       n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``eco_limits_e10.rst``
+ST18     mxu_tile     sign-off PASS   +6.6      0.0        +4.7      n/a        0      4,770         ``eco_limits_e10.rst``
+E10      mxu_cluster  stopped, ECO    +9.8      0.0        +5.7      n/a        1      387 x 421 um  ``eco_limits_e10.rst``
+LR4      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        254    387 x 421 um  ``eco_limits_e10.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -1,0 +1,176 @@
+.. ---------------------------------------------------------------
+.. eco_limits_e10.rst : the two layout items of SC12 traced and mended
+.. ---------------------------------------------------------------
+
+===============================================================
+Runs E9 to E10: slew on the global route's wires, and DRT-1231
+===============================================================
+
+MS8's cluster sign-off SC12 (``runs/release_ms8.rst``) failed two items
+on the wires of the ECO's last route: 361.2 ps of slew at SS at
+``u_result_drain.g_head[1].group[286]_reg/D``, driven by the tile pin
+``u_tile_r3_c2/drain_out[30]``, and one M3 corner-spacing break. The
+stage that was to route the slow net again (``flow/cluster_limit_route.tcl``)
+stopped in runs LR1 to LR3 on pins without access. This record traces
+the slew miss and the pin-access stops to their causes on MS8's
+databases, and gives the runs of the mends.
+
+1 The slew miss: a net taken round the south strip
+==================================================
+
+The total capacitance of ``drain_chain[158]`` in the SPEF of each stage
+of MS8 (read from ``5_3_route.spef``, ``5_4_eco_func.spef``,
+``5_4_eco_check.spef`` and ``6_final.spef``):
+
+==========================================  ===========
+After                                       Wire and pins
+==========================================  ===========
+the route stage's detailed route            12.0 fF
+the ECO's function pass                     38.2 fF
+the ECO's check pass                        37.9 fF
+the ECO's shift pass (the final database)   38.6 fF
+==========================================  ===========
+
+The function pass's hold repair put ``hold31703`` on the net, at
+(250.7, 23.9) um between the tile pin at (270.0, 26.0) um and the head
+register at (218.6, 22.0) um; the buffer drives the same group's
+registers of head banks 0 and 2. From then on the net's wire, as the
+final DEF gives it, leaves the tile pin on M4 east to x = 289.7 um,
+climbs on M5 to y = 112.5 um, crosses west on M6 to x = 224.8 um and
+comes down on M7 to the register: about 270 um round, above the crowded
+south strip. Each pass's global route gave that path and its detailed
+route followed it.
+
+No pass mended it. The check and shift passes read 358 ps there on the
+extracted wires and take the SLVT twin of a driver in place, but a tile
+is no cell to swap; their repair_design reads no wire at all (EST-0027:
+the SPEF is no estimate to it, and it falls back on wire-load models),
+so it saw nothing to buffer.
+
+2 Slew and load on each pass's global route
+===========================================
+
+Commit ``712a94d`` had each pass call repair_design on the parasitics of
+its own global route. Trial E9 (the ECO stage of ``712a94d`` on a copy of
+MS8's build, from MS8's detailed route) stopped in its function pass:
+repair_design could not follow the global route of a scan enable net
+(RSZ-0074 at ``place18710/Y``, ``net18710``, 38 SE pins of weight
+ingress 0: "found route to 1 pins, expected 38").
+
+Commit ``c66671e`` mends the slew misses on those wires without
+repair_design. After the incremental global route of its changes, each
+pass estimates the parasitics of its global route, lowers the slew limit
+by ``CLUSTER_ECO_GRT_SLEW_MARGIN`` (10%, to 288 ps) for what the detailed
+route adds, and for each net with a pin over it leaves a net of the clock
+tree to the tree stage, swaps the driver to its SLVT twin in place where
+it has one, and otherwise puts a buffer beside the driver (1 um out from
+the tile's edge nearest a tile's pin). The new cells are legalized alone
+and their nets routed in the global route again, before the detailed
+route.
+
+Trial T9 ran the function pass of ``c66671e``'s first form to that step
+on MS8's detailed route and stopped there: 16 slew misses on the global
+route's wires, 14 drivers swapped, 2 buffers, and no miss after. The
+tile pin itself was among the misses and was not found by its escaped
+name; ``c66671e`` looks up a bus pin by its plain name too.
+
+3 The pin-access stops (DRT-1231)
+=================================
+
+Incremental routes of the project have stopped on DRT-1231 ("Pin ...
+does not have access point") at a pin of a cell that the route had not
+touched: in the tile's T2 (``runs/tile_route_t2.rst``), in MS2
+(``runs/cluster_clock_ms2.rst``) and MS4 (``runs/cluster_signoff_ms4.rst``),
+in the rebuild of release 1.0 on a second machine
+(``runs/release_ms7.rst``), and in LR1 to LR3 on MS8's finished cluster. The router's source says when: in its
+first pass on kept wires, a box of the detailed router takes a cell pin
+of a kept net from the net's wire ends that touch the pin's shapes in the
+box, and it needs one of that pin's access points in the same box.
+
+MS8's final DEF shows how that fails. ``net18786``, the scan enable net
+of LR1's pin ``g_wgt[3].u_wgt_ingress.g_slot[1].beat[183]_reg/SE``, has
+a zero-extension M2 end at (347.130, 410.085) um. That point lies on the
+GCell line x = 347.130 um (609 GCells of 0.570 um, the edge of a box of
+seven) and on the 1 um M2 bar of that SE pin, while the pin's access
+point (read with ``pin_access`` in a session of its own: unchanged from
+the route's) lies at (346.149, 410.013) um, in the box before the line.
+``net18788``, at LR3's second pin ``g_slot[0].beat[192]_reg/SE``, is the
+same. Of the cells in use, the D, SI and SE pins of SDFHx1 carry such
+M2 bars (XNOR2x1's A and B have M2 shapes too), and each stop whose pin
+the run records name was on one of those: SI and SE in the tile's T2, D
+in MS2 and in the second machine's rebuild, SE in LR1 to LR3. Two stops
+of T2 are recorded by cell alone.
+
+``flow/split_pin_wires.py`` (commit ``6490c78``) reads a routed DEF and
+the cell LEFs and names each net with a zero-extension M2 end on a GCell
+line over an M2 shape of one of its own pins. On MS8's final DEF it
+names 11 nets with 12 such ends, ``net18786`` and ``net18788`` among
+them; of the 9,564 zero-extension M2 ends on M2 pin shapes in that DEF,
+only those 12 lie on a GCell line. ``flow/split_pin_wires.tcl`` takes up
+the wires of the nets it names; the limit route and the ECO's passes
+that keep wires call it after their global route. The ECO's passes all
+route from the guides, so it changes no result of the flow.
+
+4 Run E10: the ECO stage again on MS8's detailed route
+======================================================
+
+E10 is ``make signoff`` in a fresh clone of ``c66671e`` whose build
+folder was a copy of MS8's (``e9_build``); since each stage reruns only
+when the content of its inputs changes, the tile flow, its views and the
+cluster's stages up to the detailed route were taken as MS8 left them,
+and the cluster's flow started again at the ECO stage (``eco.hash:
+inputs changed``). The tile's sign-off ran again beside it (ST18:
+SIGNOFF PASS, 26 passed, setup +6.6 ps and hold +4.7 ps, as ST16). The
+three ECO passes, from each pass's summary:
+
+=====  ==============================================  ==================================================
+Pass   What the pass read and did                      Result
+=====  ==============================================  ==================================================
+func   on MS8's detailed route: setup +7.5 ps, hold    as MS8's function pass up to its repair (724 cells);
+       -13.8 ps at FF, 126 slew misses                 then 16 slew misses on its global route's wires,
+                                                       17 nets over 288 ps, 14 drivers swapped to SLVT,
+                                                       3 buffers, no miss left; route from the guides
+                                                       0 markers; 48 min, 33.3 GB
+check  setup +9.8 ps, hold +5.7 ps at FF, 2 slew       1 driver swapped (MS8's check pass: 21 misses, 7
+       misses on the function pass's wires             swaps and a buffer); one miss left at a tile's
+                                                       input, ``u_tile_r3_c0/wgt_data[84]`` (327.9 ps),
+                                                       under 288 ps on the global route's wires; 1 cell;
+                                                       route from the guides 0 markers; 31 min, 32.8 GB
+shift  setup +259.6 ps, hold -5.3 ps at FF, 48 slew    50 cells (5 hold buffers, 25 resized and 20 buffers
+       misses (scan enable nets, 343 ps) on the        for slew); route from the guides ended its
+       check pass's wires                              schedule at 1 marker, M3 spacing between VSS and
+                                                       ``net18694``: the stage stopped (FLW-0080)
+=====  ==============================================  ==================================================
+
+The make run was stopped there, before the cluster's sign-off step
+could read the copied MS8 database. The function pass's step did what
+section 2 meant: ``drain_chain[158]`` now ends at a buffer beside the
+tile and reads 10.4 fF in the function pass's SPEF (MS8: 38.2 fF), and
+the check pass found 2 slew misses on the function pass's wires where
+MS8's found 21. Each route from the guides still brings its own misses:
+the check pass's route left 48 on the scan enable nets for the shift
+pass, whose repair_design, on wire-load models, mends them before its
+own route.
+
+Commit ``e199a5f`` gives a pass whose route from the guides ends with at
+most ``DRT_MARKER_LIMIT`` markers a second route in the same session, of
+the signal nets at the markers and the nets split over their own pins
+(7 here), with every other wire kept. The shift pass was run again by
+hand with that script (E10-S, the make log's command line, on E10's
+build): its route from the guides repeated the single marker, and the
+second route of ``net18694`` and 7 split nets started at 129 markers
+after its first pass.
+
+5 Run LR4: the limit route on MS8's finished cluster
+====================================================
+
+LR4 ran the limit route of ``239c481`` with the buffer fix of the next
+commit on a copy of MS8's finished cluster, four threads, beside E10. It
+found the one miss (361.2 ps at ``g_head[1].group[286]_reg/D``), put
+``limit_route_buffer_1`` beside ``u_tile_r3_c2``, legalized it, and took
+up the wires of 11 nets split over their own pins besides the buffered
+net. Its detailed route passed the first pass, where LR1 to LR3 had
+stopped on DRT-1231 at 70 to 90% of it, with no pin-access stop, and
+stood at 254 markers after it. A watchdog then stopped it in its second
+pass, as free memory fell below 5 GB while E10-S's route grew to 29 GB;
+whether its route closes was not seen.
