@@ -144,7 +144,18 @@ dict for {name net} $nets {
   set buffer limit_route_buffer_[incr buffers]
   insert_buffer -net $name -buffer_cell $::env(ECO_PORT_BUFFER) \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer
-  lappend buffered [$block findInst $buffer]
+  # The driver's net now ends at the buffer's input, whatever name the
+  # command gave the buffer
+  set found {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 135 "the buffer on $name was not found on its driver's net"
+  }
+  lappend buffered [lindex $found 0]
 }
 # Only the new buffers move, each with a site clear on both sides
 set locked {}
