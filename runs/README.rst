@@ -122,4 +122,6 @@ T9       mxu_cluster  ECO trial       n/a       n/a        n/a       n/a        
 ST18     mxu_tile     sign-off PASS   +6.6      0.0        +4.7      n/a        0      4,770         ``eco_limits_e10.rst``
 E10      mxu_cluster  stopped, ECO    +9.8      0.0        +5.7      n/a        1      387 x 421 um  ``eco_limits_e10.rst``
 LR4      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        254    387 x 421 um  ``eco_limits_e10.rst``
+E10-S    mxu_cluster  stopped, ECO    n/a       n/a        n/a       n/a        1      387 x 421 um  ``eco_limits_e10.rst``
+E10-F    mxu_cluster  finish by hand  -6.9      -11.3      +4.4      n/a        1      387 x 421 um  ``eco_limits_e10.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

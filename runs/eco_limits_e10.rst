@@ -157,9 +157,26 @@ most ``DRT_MARKER_LIMIT`` markers a second route in the same session, of
 the signal nets at the markers and the nets split over their own pins
 (7 here), with every other wire kept. The shift pass was run again by
 hand with that script (E10-S, the make log's command line, on E10's
-build): its route from the guides repeated the single marker, and the
-second route of ``net18694`` and 7 split nets started at 129 markers
-after its first pass.
+build, 48 min): its route from the guides repeated the single marker,
+and the second route of ``net18694`` and 7 split nets, with every other
+wire kept, went from 129 markers after its first pass back to the same
+one, and the stage stopped (FLW-0080). The second route met no pin
+without access.
+
+The marker lies at the power grid. ``net18694`` is a scan enable net of
+weight ingress 1, driven by a BUFx5. The marker, (149.760,
+411.767) to (149.778, 411.781) um on M3, is on that net's wire beside the
+VSS via stack that joins the M7 stripe at x = 149.440 to 149.984 um to
+the rail at y = 411.741 to 411.759 um (its M6 pad spans 149.451 to
+149.973 um); the net's nearest pin is the SE pin of
+``g_wgt[1].u_wgt_ingress.g_slot[0].beat[164]_reg`` at (149.706, 412.357)
+um. Why the router could not clear it twice, and why MS8's shift pass
+routed the same region clean, was not read; the shift pass's 50 new and
+resized cells lie in the weight ingresses, among others.
+
+No final database of E10 exists: the finish was run by hand on the shift
+pass's database with its one marker (run E10-F), to read the other
+figures; section 6 gives them.
 
 5 Run LR4: the limit route on MS8's finished cluster
 ====================================================
@@ -174,3 +191,46 @@ stopped on DRT-1231 at 70 to 90% of it, with no pin-access stop, and
 stood at 254 markers after it. A watchdog then stopped it in its second
 pass, as free memory fell below 5 GB while E10-S's route grew to 29 GB;
 whether its route closes was not seen.
+
+6 Run E10-F: the finish on the shift pass's database
+====================================================
+
+To read the other figures, the finish and its last timing were run by
+hand (the make log's command lines, 6_final 80 s, 6_final_timing 61 s)
+on the database that E10-S wrote before it stopped, with its one marker.
+From ``6_final_summary.txt`` and ``6_final_setup.txt``:
+
+==========================================  ================  ================
+Figure                                      E10-F             MS8 (C17)
+==========================================  ================  ================
+Setup WNS at SS before the finish's swaps   -63.6 ps          +19.8 ps
+Setup WNS at SS after them                  -6.9 ps (52       +19.8 ps (none)
+                                            cells swapped)
+Hold WNS at FF                              +4.4 ps           +4.4 ps
+Hold WNS at FF, views' early side           +3.8 ps           +2.9 ps
+Slew or capacitance misses                  0                 1
+Worst register clock-pin slew               45.7 ps (SS)      45.7 ps (SS)
+Router markers                              1                 0
+==========================================  ================  ================
+
+The three setup misses left all start at the input port
+``s_act1_tvalid`` of activation ingress 1: the enable of its data clock
+gate (-6.9 ps), ``s_tready_reg`` (-4.2 ps) and ``sets_left[5]_reg``
+(-0.3 ps). The check pass read +9.8 ps of setup on the function pass's
+wires; the shift pass, which times shift mode alone, then resized 25
+cells and added 25 buffers for the scan enable nets' slew and hold, and
+routed every net again. Which of these moved the port's paths by about
+70 ps was not read. The finish's own line in ``6_final_timing.log``
+gave -662.6 ps after the swaps where the report, in a session of its
+own, reads -6.9 ps; that line was not read further either.
+
+So on E10 the slew item of SC12 is gone (no miss left, and
+``drain_chain[158]`` at 10.4 fF), while the last pass's route left one
+marker and the function mode's setup at the port lost its margin. What
+the next build needs:
+
+- the function mode timed and mended after the shift pass, which only a
+  pass of its own can do (a session reads one mode's constraints);
+- the cause of the marker beside the VSS via stack in E10-S;
+- the limit route as a stage of the flow, whose failure must not remove
+  the finish's database (the Makefile deletes a target on error).
