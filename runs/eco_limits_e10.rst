@@ -217,10 +217,13 @@ The three setup misses left all start at the input port
 ``s_act1_tvalid`` of activation ingress 1: the enable of its data clock
 gate (-6.9 ps), ``s_tready_reg`` (-4.2 ps) and ``sets_left[5]_reg``
 (-0.3 ps). The check pass read +9.8 ps of setup on the function pass's
-wires; the shift pass, which times shift mode alone, then resized 25
-cells and added 25 buffers for the scan enable nets' slew and hold, and
-routed every net again. Which of these moved the port's paths by about
-70 ps was not read. The finish's own line in ``6_final_timing.log``
+wires. Each of the three paths now runs through ``hold32139``
+(HB4xp67, 108.7 ps at SS on the worst one), a hold buffer that the
+shift pass, which times shift mode alone, put on the port's net: it is
+in the final SPEF and not in the check pass's. In shift mode the clock
+gates are held open and the flip-flops take SI, so the hold checks that
+the buffer mends there guard paths that shift mode does not use; the
+shift-mode constraints still time them. The finish's own line in ``6_final_timing.log``
 gave -662.6 ps after the swaps where the report, in a session of its
 own, reads -6.9 ps; that line was not read further either.
 
@@ -229,8 +232,12 @@ So on E10 the slew item of SC12 is gone (no miss left, and
 marker and the function mode's setup at the port lost its margin. What
 the next build needs:
 
-- the function mode timed and mended after the shift pass, which only a
-  pass of its own can do (a session reads one mode's constraints);
+- no hold buffer from the shift pass on a functional input's path that
+  function mode needs for setup: either the shift-mode constraints stop
+  timing the D and clock-gate enable checks that shift mode does not use
+  (an exception with its reason and proof), or the function mode is
+  timed and mended after the shift pass, in a pass of its own (a session
+  reads one mode's constraints);
 - the cause of the marker beside the VSS via stack in E10-S;
 - the limit route as a stage of the flow, whose failure must not remove
   the finish's database (the Makefile deletes a target on error).
