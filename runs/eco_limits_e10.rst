@@ -227,6 +227,31 @@ shift-mode constraints still time them. The finish's own line in ``6_final_timin
 gave -662.6 ps after the swaps where the report, in a session of its
 own, reads -6.9 ps; that line was not read further either.
 
+The cluster's sign-off of E10-F (SC13, ``signoff run`` without
+``--record``, 39 min on 8 cores, no lock beside the clone) gave SIGNOFF
+FAIL, 24 passed::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row mxu_cluster:electrical: remove the row
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.007616 ns (at least 0), s_act1_tvalid to
+            g_act[1].u_act_ingress.u_data_gate.u_icg/ENA; 5 of 28801 endpoints miss, by 0.01471 ns in all
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row mxu_cluster:routing: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row mxu_cluster:drc: remove the row
+    FAIL  record       16 of 18 items passed
+            fail excepted_endpoints: 622, recorded as 526 (within 0.02)
+            fail wire_length_um: 1.077e+06, recorded as 1.0505e+06 (within 2.1e+04)
+
+Hold (+4.4 ps at FF), LVS, IR, power (140.9 mW), clocks and the other
+checks passed. So the slew miss and the spacing break of SC12 do not
+come back on E10-F, and the one router marker that stopped the ECO
+(M3 spacing beside the VSS via stack) is a break to neither sign-off's
+routing check nor its DRC deck. The record items differ because the
+layout changed and the run did not record. The only miss is setup at
+``s_act1_tvalid``'s paths, by 7.6 ps.
+
 So on E10 the slew item of SC12 is gone (no miss left, and
 ``drain_chain[158]`` at 10.4 fF), while the last pass's route left one
 marker and the function mode's setup at the port lost its margin. What
@@ -238,6 +263,7 @@ the next build needs:
   (an exception with its reason and proof), or the function mode is
   timed and mended after the shift pass, in a pass of its own (a session
   reads one mode's constraints);
-- the cause of the marker beside the VSS via stack in E10-S;
+- the cause of the router's marker beside the VSS via stack in E10-S,
+  which sign-off does not count as a break while the ECO stops on it;
 - the limit route as a stage of the flow, whose failure must not remove
   the finish's database (the Makefile deletes a target on error).
