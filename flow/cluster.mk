@@ -197,7 +197,10 @@ CLUSTER_DRT_RESUME     := 0
 # which routes every signal net but the spine's again from the guides
 # (ECO_FULL_REROUTE). MS4's route of the router's own schedule ended
 # with one M3 spacing marker beside VSS at (4.39, 107.70) um after 54
-# passes, and the stage's error then deleted its database.
+# passes, and the stage's error then deleted its database. An ECO pass
+# whose route from the guides and second route of the marked nets leave
+# at most this many markers goes on, the markers listed in its summary,
+# for sign-off's DRC and routing check to judge (flow/cluster_eco.tcl).
 CLUSTER_DRT_MARKER_LIMIT := 20
 
 # The ECO's hold margin on the extracted wires of the routed cluster. At
@@ -243,6 +246,13 @@ CLUSTER_ECO_FULL_REROUTE  := func check shift
 # net that the global route took round the south strip kept 358 ps of
 # slew at SS from the function pass to sign-off (flow/cluster_eco.tcl)
 CLUSTER_ECO_GRT_SLEW_MARGIN := 10
+# The shift pass's hold repair leaves alone each net on its hold paths
+# whose function-mode setup slack at SS lies under this guard (ps): the
+# 108.7 ps that an HB4xp67 took on s_act1_tvalid in E10-F, and the ECO's
+# setup margin of 30 ps, rounded up (flow/cluster_eco.tcl). Paths to an
+# endpoint that the guard looks at, at each corner:
+CLUSTER_ECO_SHIFT_FUNC_GUARD := 150
+CLUSTER_ECO_SHIFT_GUARD_PATHS := 10
 
 # Finish: setup misses left on the extracted wires are mended by SLVT
 # twins of their LVT cells up to this slack, each cell keeping the hold
@@ -288,7 +298,8 @@ CLUSTER_LAYOUT_ENV = $(CLUSTER_ENV) CLOCK_MIN_LAYER=$(CLUSTER_CLOCK_MIN_LAYER) \
   ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_ACCEPT_HOLD=$(CLUSTER_ECO_ACCEPT_HOLD) ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) \
   ECO_PORT_BUFFER=$(CLUSTER_ECO_PORT_BUFFER) ECO_REPEATER_PATH="$(CLUSTER_ECO_REPEATER_PATH)" \
   ECO_REPEATER_HOP=$(CLUSTER_ECO_REPEATER_HOP) ECO_FULL_REROUTE="$(CLUSTER_ECO_FULL_REROUTE)" \
-  ECO_GRT_SLEW_MARGIN=$(CLUSTER_ECO_GRT_SLEW_MARGIN) \
+  ECO_GRT_SLEW_MARGIN=$(CLUSTER_ECO_GRT_SLEW_MARGIN) ECO_SHIFT_FUNC_GUARD=$(CLUSTER_ECO_SHIFT_FUNC_GUARD) \
+  ECO_SHIFT_GUARD_PATHS=$(CLUSTER_ECO_SHIFT_GUARD_PATHS) \
   FILL_CELLS="$(CLUSTER_FILL_CELLS)" FINISH_SETUP_TARGET=$(CLUSTER_FINISH_SETUP_TARGET) \
   FINISH_HOLD_KEEP=$(CLUSTER_FINISH_HOLD_KEEP) TILE_EARLY_SDC=$(TILE_EARLY_SDC)
 
@@ -340,7 +351,8 @@ CLUSTER_ECO_VARS    := CLUSTER_PAD_REGIONS CLUSTER_PAD_SITES CLUSTER_DONT_USE CL
                        CLUSTER_CLOCK_MIN_LAYER CLUSTER_GRT_ADJUSTMENT CLUSTER_GRT_LAYERS CLUSTER_GRT_ITERATIONS \
                        CLUSTER_HOLD_BUFFERS CLUSTER_HOLD_CELLS CLUSTER_SLEW_MARGIN CLUSTER_ECO_HOLD_MARGIN CLUSTER_ECO_ACCEPT_HOLD \
                        CLUSTER_ECO_SETUP_MARGIN CLUSTER_ECO_PORT_BUFFER \
-                       CLUSTER_ECO_REPEATER_PATH CLUSTER_ECO_REPEATER_HOP CLUSTER_ECO_FULL_REROUTE CLUSTER_ECO_GRT_SLEW_MARGIN RCX_RULES
+                       CLUSTER_ECO_REPEATER_PATH CLUSTER_ECO_REPEATER_HOP CLUSTER_ECO_FULL_REROUTE CLUSTER_ECO_GRT_SLEW_MARGIN \
+                       CLUSTER_ECO_SHIFT_FUNC_GUARD CLUSTER_ECO_SHIFT_GUARD_PATHS CLUSTER_DRT_MARKER_LIMIT RCX_RULES
 CLUSTER_FINISH_VARS := CLUSTER_SDC_FUNC CLUSTER_FILL_CELLS RCX_RULES CLUSTER_FINISH_SETUP_TARGET CLUSTER_FINISH_HOLD_KEEP
 
 $(CLUSTER_STAMPS)/views.hash: FORCE
@@ -411,7 +423,7 @@ $(CLUSTER_STAMPS)/drt.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_drt.tcl,$(CLUSTER_DRT_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/eco.hash: FORCE
-	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl flow/cluster_wide_wires.tcl flow/split_pin_wires.tcl flow/split_pin_wires.py $(CLUSTER_SDC_FILES) $(TILE_EARLY_SDC),$(CLUSTER_ECO_VARS) $(KIT_VARS))
+	$(call stamp,flow/load.tcl flow/cluster_regions.tcl flow/cluster_spine_rc.tcl flow/cluster_extract.tcl flow/cluster_eco.tcl flow/cluster_func_guard.tcl flow/cluster_wide_wires.tcl flow/split_pin_wires.tcl flow/split_pin_wires.py $(CLUSTER_SDC_FILES) $(TILE_EARLY_SDC),$(CLUSTER_ECO_VARS) $(KIT_VARS))
 
 $(CLUSTER_STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/load.tcl flow/cluster_finish.tcl flow/final_timing.tcl flow/cluster_final_report.tcl $(CLUSTER_SDC_FILES) $(TILE_EARLY_SDC),$(CLUSTER_FINISH_VARS) $(KIT_VARS))
@@ -449,13 +461,16 @@ $(CLUSTER_DIR)/5_3_route.odb: $(CLUSTER_DIR)/5_2_grt.odb $(CLUSTER_STAMPS)/drt.h
 
 # Repairs on the extracted wires of the routed cluster, the function
 # mode's first, then the function mode again on the wires of that
-# pass's route, then the shift mode's on the result
+# pass's route, then the shift mode's on the result. Each pass is a
+# target of its own, so that a pass that stops keeps the ones before it.
 cluster-eco: $(CLUSTER_DIR)/5_4_eco.odb
-$(CLUSTER_DIR)/5_4_eco.odb: $(CLUSTER_DIR)/5_3_route.odb $(CLUSTER_STAMPS)/eco.hash
+$(CLUSTER_DIR)/5_4_eco_func.odb: $(CLUSTER_DIR)/5_3_route.odb $(CLUSTER_STAMPS)/eco.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) EXTRACT_DB=5_3_route.odb,flow/cluster_extract.tcl,$(CLUSTER_LOGS),5_4_extract_route)
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=func ECO_IN=5_3_route.odb ECO_OUT=5_4_eco_func.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_func)
+$(CLUSTER_DIR)/5_4_eco_check.odb: $(CLUSTER_DIR)/5_4_eco_func.odb $(CLUSTER_STAMPS)/eco.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) EXTRACT_DB=5_4_eco_func.odb,flow/cluster_extract.tcl,$(CLUSTER_LOGS),5_4_extract_func)
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=check ECO_IN=5_4_eco_func.odb ECO_OUT=5_4_eco_check.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_check)
+$(CLUSTER_DIR)/5_4_eco.odb: $(CLUSTER_DIR)/5_4_eco_check.odb $(CLUSTER_STAMPS)/eco.hash
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) EXTRACT_DB=5_4_eco_check.odb,flow/cluster_extract.tcl,$(CLUSTER_LOGS),5_4_extract_check)
 	$(call cluster_openroad,$(CLUSTER_LAYOUT_ENV) ECO_PASS=shift ECO_IN=5_4_eco_check.odb ECO_OUT=5_4_eco.odb,flow/cluster_eco.tcl,$(CLUSTER_LOGS),5_4_eco_shift)
 

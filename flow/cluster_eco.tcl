@@ -344,6 +344,83 @@ if {$pass eq "func"} {
   }
 }
 
+# The shift mode's constraints give every path 10 ns, so its hold repair
+# finds setup to spare on every net and puts its buffer at the first
+# driver of the path, often the input buffer of a port. Run E10's shift
+# pass put an HB4xp67 behind the input buffer of s_act1_tvalid for the
+# shift-mode hold of g_act[1].u_act_ingress.beat_count[1]_reg/D, where the
+# function mode's path to the clock gate g_act[1].u_act_ingress.u_data_gate
+# then took 108.7 ps of it at SS, and the finish ended 6.9 ps short of
+# setup (E10-F). So each net on the worst hold paths (up to
+# ECO_SHIFT_GUARD_PATHS to an endpoint, at SS and FF) whose function-mode
+# setup slack at SS lies under ECO_SHIFT_FUNC_GUARD is held for the
+# shift pass's hold repair, which then buffers further along the path
+# (the resizer skips a held net). The slack comes from a session with
+# the function mode's constraints on the same database and SPEF
+# (flow/cluster_func_guard.tcl). Returns the nets that it held.
+proc shift_hold_guard {margin} {
+  set names [dict create]
+  set ends 0
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                        -group_path_count 1000000 -endpoint_path_count $::env(ECO_SHIFT_GUARD_PATHS) \
+                        -unique_paths_to_endpoint] {
+      incr ends
+      foreach pin [[$path_end path] pins] {
+        if {![$pin is_top_level_port]} {
+          dict set names [get_full_name $pin] $pin
+        }
+      }
+    }
+  }
+  if {[dict size $names] == 0} {
+    lappend ::lines "shift hold guard: no hold path below $margin ps"
+    return {}
+  }
+  set pins $::reports/5_4_eco_shift_guard_pins.txt
+  set slacks $::reports/5_4_eco_shift_guard.txt
+  set file [open $pins w]
+  puts $file [join [dict keys $names] \n]
+  close $file
+  file delete $slacks
+  set ::env(GUARD_PINS) $pins
+  set ::env(GUARD_SLACKS) $slacks
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 flow/cluster_func_guard.tcl \
+                > $::env(LOGS)/5_4_eco_shift_guard.log 2>@1} message]} {
+    utl::error FLW 153 "the function-mode slack session failed, see 5_4_eco_shift_guard.log: $message"
+  }
+  set file [open $slacks]
+  set rows [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $rows] != [dict size $names]} {
+    utl::error FLW 154 "[llength $rows] slacks for [dict size $names] pins in $slacks"
+  }
+  set held {}
+  foreach row $rows {
+    lassign [split $row \t] name slack
+    if {$slack >= $::env(ECO_SHIFT_FUNC_GUARD)} {
+      continue
+    }
+    if {![dict exists $names $name]} {
+      utl::error FLW 155 "$slacks names a pin that was not asked for: $name"
+    }
+    set iterm [sta::sta_to_db_pin [dict get $names $name]]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 155 "no database pin for $name"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  lappend ::lines [format "shift hold guard: %d hold paths below %.1f ps cross %d pins; %d nets with less than %s ps of function-mode setup at SS held from the hold repair" \
+    $ends $margin [dict size $names] [llength $held] $::env(ECO_SHIFT_FUNC_GUARD)]
+  puts [lindex $::lines end]
+  return $held
+}
+
 if {$limits_only} {
   lappend lines "limits only: setup and hold taken as they are"
   repair_design -slew_margin 0 -cap_margin 0 -verbose
@@ -352,7 +429,6 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -
 if {[worst_slack -max -corner ss] < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
-unset_dont_use $::env(HOLD_CELLS)
 # Hold is repaired to ECO_HOLD_MARGIN plus what the pass's own route from
 # the guides moves it by. In run E1 (the function pass on MS7's detailed
 # route, with the tile views' early side) the repair left hold at FF at
@@ -363,11 +439,20 @@ unset_dont_use $::env(HOLD_CELLS)
 # bank of the result drain has hardly a cell of its own (in flat timing
 # F7, the tile's output buffer alone), so its wires set much of its hold.
 set route_hold_shift 5.0
-if {[catch {repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $route_hold_shift}] \
+set hold_target [expr {$::env(ECO_HOLD_MARGIN) + $route_hold_shift}]
+set guarded {}
+if {$pass eq "shift"} {
+  set guarded [shift_hold_guard $hold_target]
+}
+unset_dont_use $::env(HOLD_CELLS)
+if {[catch {repair_timing -hold -hold_margin $hold_target \
               -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 set_dont_use $::env(HOLD_CELLS)
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 # Hold cells on input paths cost setup there: C10's final report read
 # -2.9 ps on m_res_tready behind a hold cell. Setup is repaired once
 # more by sizing, with the margin of the tree stage.
@@ -808,6 +893,23 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
+# Markers left after that second route, up to DRT_MARKER_LIMIT, go on
+# with the database and are listed in the pass's summary: sign-off's DRC
+# deck and its routing check judge the layout. E10-S's second route came
+# back to the same M3 spacing marker between VSS and net18694 at
+# (149.76, 411.77) um, beside the via stack under an M7 strap, where the
+# deck found nothing (SC13), and the stage had stopped there with the
+# pass's database already written.
 if {$violations > 0} {
-  utl::error FLW 80 "$violations routing violations after the $pass repair, see 5_4_eco_${pass}_drc.rpt"
+  if {!$full_retry || $violations > $::env(DRT_MARKER_LIMIT)} {
+    utl::error FLW 80 "$violations routing violations after the $pass repair, see 5_4_eco_${pass}_drc.rpt"
+  }
+  set file [open $reports/5_4_eco_${pass}_drc.rpt]
+  set text [read $file]
+  close $file
+  set report [open $reports/5_4_eco_${pass}_summary.txt a]
+  puts $report "markers left for sign-off's DRC and routing check:"
+  puts $report [string trim $text]
+  close $report
+  utl::warn FLW 156 "$violations routing markers after the $pass repair go on to sign-off, see 5_4_eco_${pass}_drc.rpt"
 }
