@@ -834,9 +834,11 @@ if {$violations > 0 && !$full_retry} {
   lappend lines "detailed route: $violations violations"
 }
 
-# A route from the guides that ends its schedule with a few markers gets
-# a second route in the same session, of the nets at the markers alone,
-# with every other wire kept. Run E10's shift pass ended at one M3
+# A route from the guides that ends its schedule with markers, up to ten
+# times DRT_MARKER_LIMIT, gets a second route in the same session, of
+# the nets at the markers alone, with every other wire kept. Trial E11's
+# shift pass stood at 27 markers in the twentieth pass of its route from
+# the guides when it was stopped for memory. Run E10's shift pass ended at one M3
 # spacing marker between VSS and net18694 after 41,240 nets were routed
 # from the guides. The wires split on a GCell line over their own pin go
 # too, or the router stops on a pin without access (DRT-1231,
@@ -869,7 +871,7 @@ proc marker_nets {rpt} {
   close $file
   return $nets
 }
-if {$violations > 0 && $violations <= $::env(DRT_MARKER_LIMIT) && $full_retry} {
+if {$violations > 0 && $violations <= 10 * $::env(DRT_MARKER_LIMIT) && $full_retry} {
   set nets [marker_nets $reports/5_4_eco_${pass}_drc.rpt]
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
