@@ -125,4 +125,5 @@ LR4      mxu_cluster  stopped, route  n/a       n/a        n/a       n/a        
 E10-S    mxu_cluster  stopped, ECO    n/a       n/a        n/a       n/a        1      387 x 421 um  ``eco_limits_e10.rst``
 E10-F    mxu_cluster  finish by hand  -6.9      -11.3      +4.4      n/a        1      387 x 421 um  ``eco_limits_e10.rst``
 SC13     mxu_cluster  sign-off FAIL   -7.6      -14.7      +4.4      n/a        0      387 x 421 um  ``eco_limits_e10.rst``
+E11      mxu_cluster  stopped, ECO    n/a       n/a        +10.2     n/a        27     387 x 421 um  ``eco_limits_e10.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -267,3 +267,61 @@ the next build needs:
   which sign-off does not count as a break while the ECO stops on it;
 - the limit route as a stage of the flow, whose failure must not remove
   the finish's database (the Makefile deletes a target on error).
+
+7 Trial E11: the shift pass's hold repair kept off function-critical nets
+=========================================================================
+
+What the shift pass's hold repair answered in E10 is the shift-mode hold
+of ``g_act[1].u_act_ingress.beat_count[1]_reg/D`` and its neighbours
+from ``s_act1_tvalid``: the shift-mode constraints give the port a
+minimum input delay of 0 from the mean register arrival, and the timer
+reports the D pin's hold check with the scan enable held at 1 (the
+kit's hold arc on D carries ``when: !SE * SI``). A timer session on the
+inputs of SC13's shift-mode run at FF (its libraries, layout, SPEF and
+constraints; ``report_checks -path_delay min -through hold32139/A``)
+reads +46.5 ps on that path with the 44.2 ps of ``hold32139`` in it. The
+resizer walks the hold path from its start and buffers at the first
+driver whose setup slack covers the buffer; in shift mode, at 10 ns,
+that is the port's input buffer, which also feeds the clock gate's
+enable, the function mode's worst path.
+
+Commit ``aaec630`` therefore has the shift pass hold every net on its
+hold paths whose function-mode setup slack at SS is under 150 ps
+(``CLUSTER_ECO_SHIFT_FUNC_GUARD``: the 108.7 ps of that HB4xp67 and the
+ECO's 30 ps setup margin, rounded up), for the hold repair alone. The
+slack comes from a session of its own with the function mode's
+constraints on the same database and SPEF (``flow/cluster_func_guard.tcl``),
+since a session reads one mode's constraints. No timing exception was
+added.
+
+Trial E11 ran the shift pass of ``aaec630`` by hand on E10's check-pass
+database (a copy of E10's build, 8 threads), from
+``5_4_eco_shift_e11.log``:
+
+======================================================  ==============  ==============
+Figure                                                  E10             E11
+======================================================  ==============  ==============
+Hold paths below the repair's 10 ps (SS and FF)         (not counted)   9, over 85 pins
+Nets held from the hold repair                          none            7
+Hold WNS at FF after the repair (estimate)              +10.2 ps        +10.2 ps
+Hold buffers                                            5               9
+Function-mode setup slack at SS of ``input20024/Y``     36.7 ps         36.7 ps, held
+before the repair
+======================================================  ==============  ==============
+
+The function-mode slacks of the pins that the guard read
+(``5_4_eco_shift_guard.txt``) run from 3.3 ps on the clock trunk
+(``clock_trunk_0`` to ``clock_trunk_north_2``, which the hold repair
+never buffers) through 36.7 ps at ``input20024`` and 47.6 ps at
+``g_act[1].u_act_ingress._4_`` to 202.4 ps at the ``_441_`` to ``_443_``
+cells ahead of ``beat_count[1]_reg/D``, where the repair is free.
+
+E11's route from the guides did not finish: it stood at 27 markers in
+its twentieth pass (46, 33, 19, 18, 18, then 78, 28, 27, 27 from the
+eleventh) when the kernel stopped it for memory at 37.2 GB, with the
+tile route of run MS9 (16 GB) beside it. The function-mode setup of the
+repaired layout was therefore not read in E11; MS9's ECO is its first
+measure. A route that ends its schedule with markers now gets the
+second route of its marked nets up to 200 markers (``2375d62``), and
+up to 20 markers left after that go on to sign-off's DRC and routing
+check, listed in the pass's summary (``aaec630``).
