@@ -25,8 +25,8 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.004721
 mxu_tile,period_ns,0.943
-mxu_tile,power_mw,8.116
-mxu_tile,setup_slack_ns,0.001314
+mxu_tile,power_mw,8.11611
+mxu_tile,setup_slack_ns,0.006621
 mxu_tile,synth_cells,24252
 mxu_tile,timed_endpoints,26336
 mxu_tile,wire_length_um,230967
