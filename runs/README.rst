@@ -126,4 +126,11 @@ E10-S    mxu_cluster  stopped, ECO    n/a       n/a        n/a       n/a        
 E10-F    mxu_cluster  finish by hand  -6.9      -11.3      +4.4      n/a        1      387 x 421 um  ``eco_limits_e10.rst``
 SC13     mxu_cluster  sign-off FAIL   -7.6      -14.7      +4.4      n/a        0      387 x 421 um  ``eco_limits_e10.rst``
 E11      mxu_cluster  stopped, ECO    n/a       n/a        +10.2     n/a        27     387 x 421 um  ``eco_limits_e10.rst``
+MS9      both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms9.rst``
+ST19     mxu_tile     sign-off PASS   +6.6      0.0        +4.7      n/a        0      4,770         ``release_ms9.rst``
+ST20     mxu_tile     release PASS    +6.6      0.0        +4.7      n/a        0      4,770         ``release_ms9.rst``
+C18      mxu_cluster  routed, finish  +14.4     0.0        +3.6      0          0      387 x 421 um  ``release_ms9.rst``
+SC14     mxu_cluster  stopped         n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms9.rst``
+SC15     mxu_cluster  sign-off PASS   +14.4     0.0        +3.6      n/a        0      387 x 421 um  ``release_ms9.rst``
+F9       both, flat   sign-off views  +9.0      0.0        +3.6      n/a        n/a    n/a           ``release_ms9.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

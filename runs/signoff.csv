@@ -2,19 +2,19 @@ name,figure,value
 mxu_cluster,bench_macs_per_cycle_mxfp4,512
 mxu_cluster,bench_macs_per_cycle_mxfp6,341.33
 mxu_cluster,bench_macs_per_cycle_mxfp8,256
-mxu_cluster,cell_area_um2,6397.89
+mxu_cluster,cell_area_um2,6522.39
 mxu_cluster,core_area_um2,162826
 mxu_cluster,die_area_um2,163035
-mxu_cluster,excepted_endpoints,526
+mxu_cluster,excepted_endpoints,622
 mxu_cluster,exceptions,14
-mxu_cluster,hold_slack_ns,0.002219
+mxu_cluster,hold_slack_ns,0.003567
 mxu_cluster,max_delays_ns,0.943
 mxu_cluster,period_ns,0.943
-mxu_cluster,power_mw,140.655
-mxu_cluster,setup_slack_ns,0.008654
-mxu_cluster,synth_cells,25330
-mxu_cluster,timed_endpoints,58063
-mxu_cluster,wire_length_um,1.05052e+06
+mxu_cluster,power_mw,140.894
+mxu_cluster,setup_slack_ns,0.014446
+mxu_cluster,synth_cells,25465
+mxu_cluster,timed_endpoints,58139
+mxu_cluster,wire_length_um,1.077e+06
 mxu_tile,bench_macs_per_cycle_mxfp4,512
 mxu_tile,bench_macs_per_cycle_mxfp6,341.33
 mxu_tile,bench_macs_per_cycle_mxfp8,256
