@@ -320,8 +320,8 @@ check-handshake-bad: $(OWN_BAD)/handshake.tcl
 
 # Runs whose databases the views come from, named in each SDC's head:
 # the release build of 1.0.1
-HANDOFF_RUN_TILE    ?= MS7
-HANDOFF_RUN_CLUSTER ?= MS7
+HANDOFF_RUN_TILE    ?= MS9
+HANDOFF_RUN_CLUSTER ?= MS9
 
 # Stand-alone SDC of each level, mode and corner beside the views, each
 # timed against the project's own constraints
