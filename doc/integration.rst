@@ -17,10 +17,11 @@ as a macro, feeds its AXI4-Stream ports from a neighbouring partition,
 chains the register rings of all its clusters, and supplies power on M9
 only. Everything below applies to each copy alike.
 
-The cluster and its tile are signed off in release 1.0 (commit
-``e7b0016``, run MS5: sign-off runs SC7 and ST11, record
-``runs/release_ms5.rst``), and the views of sections 4.3 and 10 come
-from ``make handoff`` on MS5's databases (run H3). Section 11 lists what
+The cluster and its tile are signed off in release 1.0.1 (commit
+``bab2fb9``, build MS9: sign-off runs SC15 and ST19, release runs SC16
+and ST21 with the locked limits compared, record
+``runs/release_ms9.rst``), and the views of sections 4.3 and 10 come
+from ``make handoff`` on MS9's databases (run H5). Section 11 lists what
 was not analysed. Figures name the run that gave them, and every other
 figure is fixed by the specification, the interface document or the
 frozen floorplan. Times are at SS (0.63 V, 100 C) for setup and
@@ -85,24 +86,25 @@ flip-flops hang on taps delayed to the tiles' mean arrival
 =================================================  ===========  ===========  =========
 Figure                                             SS (ps)      FF (ps)      Run
 =================================================  ===========  ===========  =========
-``clk``, mean arrival at the port registers        509.6        369.6        SC7
-``clk``, latest flip-flop of the domain, tiles in  550.1        410.5        F6
-``clk``, skew across the domain, tiles in          86.4         76.9         F6
-``ring_clk``, mean arrival at the port registers   71.6         46.6         SC7
+``clk``, mean arrival at the port registers        532.3        391.8        SC15
+``clk``, latest flip-flop of the domain, tiles in  584.5        443.6        F9
+``clk``, skew across the domain, tiles in          90.3         79.0         F9
+``ring_clk``, mean arrival at the port registers   72.5         47.1         SC15
 =================================================  ===========  ===========  =========
 
 The mean arrivals are those of the sign-off command's port-skew check.
 The latest flip-flop and the skew are read without derates, as the
-specification (section 9) reads its limits of 595 ps and 100 ps, and F6
-meets both. The latest flip-flop at SS is the first stage of the compute
-reset synchronizer, and the earliest register of the domain is a data
-register of activation ingress 2 at 463.7 ps.
+specification (section 9) reads its limits of 595 ps and 100 ps, and F9
+meets both, with 10.5 ps and 9.7 ps to spare. The latest flip-flop at SS
+is the first stage of the compute reset synchronizer, and the earliest
+register of the domain is a register of activation ingress 3 at
+494.2 ps.
 
 The port budgets of section 4 count from the mean arrival, so the
 partition that drives the activation and weight streams and takes the
 results (the SRAM partition) must clock the registers at its end of
 these ports at the cluster's mean arrival: ``clk`` at the cluster pin
-plus about 509.6 ps at SS and 369.6 ps at FF (SC7). Each picosecond by
+plus about 532.3 ps at SS and 391.8 ps at FF (SC15). Each picosecond by
 which that partition's registers are clocked later is taken from the
 setup budget of the cluster's inputs that it drives (``s_act*`` and
 ``s_wgt*`` data, tvalid and tlast, ``m_res_tready``) and from the hold
@@ -276,7 +278,7 @@ link's shortest delay, or add delay on the link.
 Each tile has 7 chains and the cluster's own logic has 10 chains on
 ``clk`` and one on ``ring_clk``, 123 chains in all, each of at most
 1,000 flip-flops. The longest holds 927 (scan shift check of run
-MS5). Chains invert, since the scan flip-flop has only an
+MS9). Chains invert, since the scan flip-flop has only an
 inverted output. The bits of ``scan_in`` and ``scan_out`` map to the
 chains as the table shows (interface, section 6).
 
@@ -330,7 +332,7 @@ pitch of 10.8 um, with VSS centred at 2.7 + 10.8k um and VDD at 5.3 +
 west. Sign-off feeds the mesh at bump sites on a 50 um grid for each
 rail, the two rails offset by half a pitch, each site modelled as
 sources on every strap of its rail under a 16 um pad, as the table shows
-with the average currents of run SC7. The drop figures of section 8.2
+with the average currents of run SC15. The drop figures of section 8.2
 hold only when the chip feeds the straps at these sites.
 
 =====  ==============================  ======  ==============================
@@ -342,8 +344,8 @@ VSS    x = 50 + 50i, y = 50 + 50j,     56      3.6 mA
        i from 0 to 6, j from 0 to 7
 =====  ==============================  ======  ==============================
 
-The currents share the cluster's 140.66 mW at the bench workload at TT
-(0.70 V, 200.9 mA a rail) evenly among the sites (SC7). The peak
+The currents share the cluster's 140.89 mW at the bench workload at TT
+(0.70 V, 201.3 mA a rail) evenly among the sites (SC15). The peak
 current of a site was not analysed.
 
 8.2 Static drop
@@ -355,8 +357,8 @@ pins and to the cluster's own rails. The whole 3% is thus counted from
 the supply points, and none of it is left to the chip. The chip must
 hold every supply point at the supply voltage, and any drop in its
 package, bumps or grid is its own. The current figures use 1.17% (VDD,
-8.18 mV at 0.70 V) and 1.29% (VSS, 9.06 mV) of the cluster's share
-(SC7) and 0.185% of the tile's (ST11). The rest of the two shares is not
+8.17 mV at 0.70 V) and 1.28% (VSS, 8.95 mV) of the cluster's share
+(SC15) and 0.185% of the tile's (ST19). The rest of the two shares is not
 allotted to the chip.
 
 9 Routing above and around the cluster
@@ -379,8 +381,8 @@ been derived.
 ====================
 
 ``make handoff`` builds the views below from the final databases of both
-levels into ``build/handoff/`` (run H3 on MS5's build, commit
-``e7b0016``, 48 minutes on four threads). Each Liberty view is written
+levels into ``build/handoff/`` (run H5 on MS9's build, commit
+``bab2fb9``, 49 minutes on four threads). Each Liberty view is written
 for one corner in a session of its own, from the routed database and its
 extracted parasitics, in function mode with ``scan_en`` left free and
 with no driving cell on any input.
@@ -448,51 +450,53 @@ parasitics, from the same written SDC
 (``build/own_checks/handoff/views_against_flat.txt``), and holds every
 port to 8 ps. Only the scan ports of the chains through the tiles differ,
 since no other port reaches a tile without a register between. The table
-gives, for those ports in run H3, the worst slack or arrival of each
+gives, for those ports in run H5, the worst slack or arrival of each
 side and the largest difference at any one port (flat minus views). A
 negative difference in a setup row is the view's optimism.
 
 ======  =====================  =======  ==========  =========  =========  ================
 Corner  Ports                  Figure   Views (ps)  Flat (ps)  Diff (ps)  Largest at
 ======  =====================  =======  ==========  =========  =========  ================
-SS      ``scan_in``, tiles     setup    172.8       169.4      -3.4       ``scan_in[11]``
-SS      ``scan_in``, tiles     hold     85.5        85.9       -2.7       ``scan_in[104]``
-SS      ``scan_out``, tiles    setup    256.4       255.3      -1.0       ``scan_out[20]``
-SS      ``scan_out``, tiles    hold     94.7        96.0       +6.5       ``scan_out[14]``
-SS      ``scan_out``, tiles    early    577.9       579.2      +6.5       ``scan_out[14]``
-SS      ``scan_out``, tiles    late     965.0       966.0      +1.0       ``scan_out[20]``
-FF      ``scan_in``, tiles     setup    370.0       368.3      -2.2       ``scan_in[3]``
-FF      ``scan_in``, tiles     hold     21.0        21.6       +1.1       ``scan_in[45]``
-FF      ``scan_out``, tiles    setup    406.4       405.2      -1.9       ``scan_out[14]``
-FF      ``scan_out``, tiles    hold     47.5        48.0       +3.2       ``scan_out[14]``
-FF      ``scan_out``, tiles    early    399.8       400.3      +3.2       ``scan_out[14]``
-FF      ``scan_out``, tiles    late     665.9       667.1      +1.9       ``scan_out[14]``
+SS      ``scan_in``, tiles     setup    196.7       195.1      -3.1       ``scan_in[67]``
+SS      ``scan_in``, tiles     hold     77.6        78.0       -2.8       ``scan_in[94]``
+SS      ``scan_out``, tiles    setup    271.3       270.8      +0.8       ``scan_out[44]``
+SS      ``scan_out``, tiles    hold     98.2        99.4       +6.5       ``scan_out[14]``
+SS      ``scan_out``, tiles    early    601.4       602.6      +6.5       ``scan_out[14]``
+SS      ``scan_out``, tiles    late     975.3       975.8      -0.8       ``scan_out[44]``
+FF      ``scan_in``, tiles     setup    368.9       366.6      -2.3       ``scan_in[6]``
+FF      ``scan_in``, tiles     hold     17.1        17.4       +1.2       ``scan_in[50]``
+FF      ``scan_out``, tiles    setup    423.3       422.9      -1.8       ``scan_out[14]``
+FF      ``scan_out``, tiles    hold     48.0        48.4       +3.1       ``scan_out[14]``
+FF      ``scan_out``, tiles    early    421.7       422.1      +3.1       ``scan_out[14]``
+FF      ``scan_out``, tiles    late     672.0       672.4      +1.8       ``scan_out[14]``
 ======  =====================  =======  ==========  =========  =========  ================
 
-The largest difference is 6.5 ps, on the safe side for hold, and the
-views are at most 3.4 ps optimistic for setup. Every other port agrees
+The largest difference is 6.5 ps, on the safe side for hold. The views
+are at most 3.1 ps optimistic for setup, and at ``scan_in`` at SS up to
+2.8 ps optimistic for hold (``scan_in[94]``). Every other port agrees
 to 0.05 ps. With the view writers of MS1 the gaps had been 8.5 ps at
 ``scan_in`` (hold at SS) and 11.2 ps at ``scan_out`` (the early side at
 SS). The abstracts and netlists of both levels load into a fresh
 OpenROAD session with the kit's technology LEF, and their pins agree
-(same check, run H3). The cluster's own views are written by the same
+(same check, run H5). The cluster's own views are written by the same
 method and carry their own early derate. No flat comparison checks
 them, since the chip's timing is not run here.
 
 11 What is not signed off
 =========================
 
-Both levels pass sign-off (SC7, ST11), flat timing passes at SS and FF
-in both modes (F6), and the views agree with flat timing within their
-tolerance (H3). The items below were not analysed or are thin, and the
+Both levels pass sign-off (SC15, ST19) and the release runs with the
+locked limits compared (SC16, ST21), flat timing passes at SS and FF in
+both modes (F9), and the views agree with flat timing within their
+tolerance (H5). The items below were not analysed or are thin, and the
 table gives each with its run.
 
 ==========================================  ==========================================
 Item                                        State
 ==========================================  ==========================================
-Hold margin at FF                           +2.2 ps at sign-off (SC7), +1.4 ps flat
-                                            (F6), from a tile's accumulator output to
-                                            the result drain's head bank
+Hold margin at FF                           +3.6 ps at sign-off (SC15) and flat (F9),
+                                            from head bank 2 to head bank 1 of the
+                                            result drain
 Abutment, chip-level spacing and bumps      not analysed
 Peak current of a supply site               not analysed
 ==========================================  ==========================================
