@@ -133,4 +133,11 @@ C18      mxu_cluster  routed, finish  +14.4     0.0        +3.6      0          
 SC14     mxu_cluster  stopped         n/a       n/a        n/a       n/a        n/a    387 x 421 um  ``release_ms9.rst``
 SC15     mxu_cluster  sign-off PASS   +14.4     0.0        +3.6      n/a        0      387 x 421 um  ``release_ms9.rst``
 F9       both, flat   sign-off views  +9.0      0.0        +3.6      n/a        n/a    n/a           ``release_ms9.rst``
+ST21     mxu_tile     release PASS    +6.6      0.0        +4.7      n/a        0      4,770         ``release_ms9.rst``
+SC16     mxu_cluster  release PASS    +14.4     0.0        +3.6      n/a        0      387 x 421 um  ``release_ms9.rst``
+H5       both, views  hand-off check  n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms9.rst``
+MS10     both         make signoff    n/a       n/a        n/a       n/a        n/a    n/a           ``release_ms9.rst``
+ST22     mxu_tile     sign-off PASS   +6.6      0.0        +4.7      n/a        0      4,770         ``release_ms9.rst``
+SC17     mxu_cluster  sign-off PASS   +14.4     0.0        +3.6      n/a        0      387 x 421 um  ``release_ms9.rst``
+F10      both, flat   sign-off views  +9.0      0.0        +3.6      n/a        n/a    n/a           ``release_ms9.rst``
 =======  ===========  ==============  ========  =========  ========  =========  =====  ============  ===========================

@@ -181,16 +181,93 @@ stopped SC14::
     make signoff: 319 minutes, tile flow on 8 threads, cluster flow on 12, sign-off on 8 cores
     make signoff: failed steps: signoff-cluster
 
-7 Open
+7 Release runs and hand-off
+===========================
+
+Commit ``bab2fb9`` names MS9 in the hand-off SDC heads
+(``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER``); it changes no flow
+input, and the commits between ``2375d62`` and it change records and
+``signoff/pending`` only. Three runs then used MS9's build folder
+side by side on 26 December, from 07:50 UTC.
+
+- ST21, the tile's release run: ``signoff run signoff/mxu_tile.toml
+  --release -j 4 --out build/signoff_rel101/mxu_tile`` in a fresh clone
+  of ``bab2fb9`` beside the locked limits, with ``build`` linked to
+  MS9's build folder. SIGNOFF PASS, 28 passed (not applicable: frozen,
+  macros, antenna, rebuilt, levels, faults), the lock compared, 15
+  minutes. Setup +6.6 ps at SS, hold +4.7 ps at FF, 8.116 mW.
+- SC16, the cluster's release run, the same command on
+  ``signoff/mxu_cluster.toml`` with ``-j 8``: SIGNOFF PASS, 30 passed
+  (not applicable: frozen, antenna, rebuilt, faults), the lock
+  compared and the figures checked against ``runs/signoff.csv`` (record,
+  18 of 18), 39 minutes::
+
+      SIGNOFF PASS mxu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its figures are SC15's to the last digit: setup +14.4 ps at SS, hold
+  +3.6 ps at FF, 140.89 mW, 25,465 cells after synthesis, 58,139 timed
+  endpoints.
+- H5, ``make handoff NUM_THREADS=4`` in MS9's clone at ``bab2fb9``,
+  07:51 to 08:40 (49 minutes). Every view was built and every check
+  passed, and its bad input was rejected (the abstract without
+  ``m_res_tvalid``). The hand-off SDC of each level, mode and corner
+  timed the final netlist as the project's constraints do to within
+  0.001 ps (1,676 port slacks of the tile, 5,198 of the cluster, each
+  with 9 totals). The tile's views against the flat tiles differ by at
+  most 6.5 ps (``scan_out[14]``, hold at SS, on the safe side), within
+  the 8 ps tolerance; at ``scan_in`` the views read setup up to 3.1 ps
+  and hold up to 2.8 ps better than flat timing (SS). It regenerated
+  ``doc/integration_figures.rst``, and ``doc/integration.rst`` now
+  gives MS9's figures.
+
+8 One make signoff at the release commit (MS10)
+===============================================
+
+MS10 is ``make signoff SIGNOFF_JOBS=8`` in MS9's clone, moved by ``git
+pull`` to ``bab2fb9``, on MS9's build folder, from 08:44 to 10:34 UTC
+on 26 December. The stamps of every stage matched their inputs'
+content, so no stage ran: the tile's and the cluster's flows ended at
+once, and the run is the two sign-offs and the own checks on MS9's
+databases. It is not a build from a clean clone.
+
+- ST22, the tile's sign-off on two cores beside the (empty) cluster
+  flow, 08:44 to 09:15: SIGNOFF PASS, 26 passed (not applicable: lock,
+  frozen, macros, antenna, rebuilt, levels, faults, record), setup
+  +6.6 ps at SS, hold +4.7 ps at FF.
+- SC17, the cluster's sign-off on eight cores, 09:15 to 09:55:
+  SIGNOFF PASS, 28 passed (not applicable: lock, frozen, antenna,
+  rebuilt, faults, record), setup +14.4 ps at SS, hold +3.6 ps at FF.
+  Its ``--record`` left ``runs/signoff.csv`` as committed, so both
+  levels' figures are SC15's and ST19's to the last digit.
+- Own checks, 09:55 to 10:34: every check passed and every bad input
+  was rejected (8 of 8), with the figures of section 6. Flat timing F10
+  on SC17's netlists and parasitics reads as F9::
+
+      PASS  flat timing SS func: setup 9.0 ps, hold 20.7 ps, insertion 584.5 ps, skew 90.3 ps
+      PASS  flat timing SS shift: setup 262.3 ps, hold 20.7 ps, insertion 584.5 ps, skew 90.3 ps
+      PASS  flat timing FF func: setup 199.5 ps, hold 3.6 ps, insertion 443.6 ps, skew 79.0 ps
+      PASS  flat timing FF shift: setup 543.9 ps, hold 3.6 ps, insertion 443.6 ps, skew 79.0 ps
+
+::
+
+    make signoff: 110 minutes, tile flow on 8 threads, cluster flow on 12, sign-off on 8 cores
+    make signoff: every step passed
+
+9 Open
 ======
 
-- The cluster's release run with the locked limits compared, ``make
-  handoff`` on MS9's build and the figures of ``doc/integration.rst``
-  (still release 1.0's).
-- One ``make signoff`` whose every step passes in one go: MS9's own
-  cluster sign-off read the old pending rows and was stopped.
-- Hold at FF is +3.6 ps at the finish and flat, 0.8 ps less than MS8.
-- The global route's incremental calls in the ECO write a congestion
-  report under a name of random bytes in the clone's root (three such
-  files in MS9's clone, outside the build folder); the cause was not
-  traced.
+- Hold at FF is +3.6 ps at the finish, at sign-off and flat, 0.8 ps
+  less than MS8, on the path from head bank 2 to head bank 1 of the
+  result drain (``u_result_drain.g_head[2].group[265]_reg`` to
+  ``g_head[1].group[408]_reg``).
+- No ``make signoff`` from a clean clone has passed every step in one
+  go on this flow: MS9's cluster sign-off step was stopped, and MS10,
+  which passed every step, rebuilt no stage.
+- The ECO writes a congestion report under a name of random bytes in
+  the clone's root at the start of each pass (three files in MS9's
+  clone, written at 03:56, 04:36 and 05:11, as each pass began). That
+  is the full global route ahead of ``global_route -start_incremental``
+  in ``flow/cluster_eco.tcl``: it finds congestion and is given no
+  ``-congestion_report_file``, where every other call with
+  ``-allow_congestion`` names one. Giving it a file changes the ECO
+  stage's inputs and would rerun it, so the mend has not been made.
